@@ -93,3 +93,7 @@ max = 6144
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 19999
+
+[[goal]]
+figure = "die_area_um2"                 # outline from 52% starting utilization at 1.6:1 on the frozen netlist
+max = 55613                             # die 297.65 x 186.84 um
