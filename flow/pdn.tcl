@@ -49,6 +49,90 @@ dict for {name master} $macro_masters {
 
 pdngen
 
+# CHANNEL CROSSINGS
+# The M8 straps of two macros facing across a channel are joined across it, so that a macro's current
+# spreads east-west over the whole row to the M9 straps under the bumps. Over the other net's M9 strap in
+# the channel each strap narrows to straps of band width on its own net's rails, which leave the other
+# net's rail stacks the same room as over the logic. The wide parts reach the channel's M9 strap of their
+# own net through the rail stacks under them, since a via array of their own would land on those stacks.
+# An edge that would end within 40 nm of a stack pad is moved over the pad (deck rules M8.S.1 and M8.L.1).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set m8 [[ord::get_db_tech] findLayer M8]
+set m9 [[ord::get_db_tech] findLayer M9]
+set rail_step [expr {round($rail_pitch * $dbu)}]
+set neck_half [expr {round($band_strap_width * $dbu / 2)}]
+set neck_gap [expr {round($neck_clearance * $dbu)}]
+set min_edge [expr {round(0.04 * $dbu)}]
+set pad_half [expr {round(0.02 * $dbu)}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $macro_strap_masters} { lappend macros [$inst getBBox] }
+}
+set channels {}
+foreach west $macros {
+  foreach east $macros {
+    set gap [expr {[$east xMin] - [$west xMax]}]
+    if {[$east yMin] == [$west yMin] && [$east yMax] == [$west yMax] && $gap >= 0 && $gap <= round($macro_channel * $dbu)} {
+      lappend channels [list [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
+    }
+  }
+}
+set reach [expr {round(2.0 * $dbu)}]
+foreach net_name {VDD VSS} other_name {VSS VDD} first [list [expr {[[$block getCoreArea] yMin] + $rail_step}] [[$block getCoreArea] yMin]] {
+  set net [$block findNet $net_name]
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} continue
+      if {[$wire getTechLayer] eq $m8} { lappend straps [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]] }
+    }
+  }
+  set other_m9 {}
+  foreach swire [[$block findNet $other_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [$wire getTechLayer] eq $m9} { lappend other_m9 [list [$wire xMin] [$wire xMax]] }
+    }
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  set crossings 0
+  foreach channel $channels {
+    lassign $channel left bottom right top
+    set necks {}
+    foreach strap $other_m9 {
+      lassign $strap x0 x1
+      if {$x0 < $right && $x1 > $left && $right > $left} { lappend necks [list [expr {$x0 - $neck_gap}] [expr {$x1 + $neck_gap}]] }
+    }
+    foreach strap $straps {
+      lassign $strap x0 y0 x1 y1
+      if {$x1 > $left || $x1 < $left - $reach || ($y0 + $y1) / 2 < $bottom || ($y0 + $y1) / 2 > $top} continue
+      set end NULL
+      foreach partner $straps {
+        lassign $partner partner_left partner_bottom partner_right partner_top
+        if {$partner_bottom == $y0 && $partner_top == $y1 && $partner_left >= $right && $partner_left <= $right + $reach} { set end $partner_left }
+      }
+      if {$end eq "NULL"} continue
+      set low [expr {$first + 2 * $rail_step * round(double($y0 - $first) / (2 * $rail_step))}]
+      set high [expr {$first + 2 * $rail_step * round(double($y1 - $first) / (2 * $rail_step))}]
+      if {$low + $pad_half > $y0 - $min_edge && $low - $pad_half < $y0} { set y0 [expr {min($low - $pad_half, $y0 - $min_edge)}] }
+      if {$high - $pad_half < $y1 + $min_edge && $high + $pad_half > $y1} { set y1 [expr {max($high + $pad_half, $y1 + $min_edge)}] }
+      set x $x1
+      foreach neck [lsort -integer -index 0 $necks] {
+        lassign $neck neck_left neck_right
+        odb::dbSBox_create $swire $m8 $x $y0 $neck_left $y1 STRIPE
+        for {set rail [expr {$first + 2 * $rail_step * int(ceil(double($y0 + $min_edge + $neck_half - $first) / (2 * $rail_step)))}]} \
+            {$rail + $neck_half + $min_edge <= $y1} {incr rail [expr {2 * $rail_step}]} {
+          odb::dbSBox_create $swire $m8 $neck_left [expr {$rail - $neck_half}] $neck_right [expr {$rail + $neck_half}] STRIPE
+        }
+        set x $neck_right
+      }
+      odb::dbSBox_create $swire $m8 $x $y0 $end $y1 STRIPE
+      incr crossings
+    }
+  }
+  puts "$net_name: $crossings M8 straps joined across channels"
+}
+
 # BAND MESH
 # pdngen cannot keep one grid's straps off the macros, so the M8 straps over the logic are drawn here. Each
 # lies over every second rail of its own net, 0.144 um wide, so that the other net's stacks on the
@@ -66,6 +150,10 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   lappend keepouts [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
     [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+}
+foreach channel $channels {
+  lassign $channel left bottom right top
+  lappend keepouts [list $left [expr {$bottom - $clearance}] $right [expr {$top + $clearance}]]
 }
 set step [expr {round(4 * $rail_pitch * $dbu)}]
 foreach net_name {VSS VDD} first [list [$core yMin] [expr {[$core yMin] + round($rail_pitch * $dbu)}]] {

@@ -60,6 +60,7 @@ set strap_offset [expr {fmod($store_width + $macro_channel / 2.0 - $strap_spacin
 set rail_pitch 0.27
 set band_strap_width 0.144
 set band_strap_clearance 1.5
+set neck_clearance 0.3
 
 # RESULTS STORE
 # Its channel is kept on the strap pattern too.
