@@ -6,10 +6,11 @@ DESIGN_DIR := flow/$(DESIGN)
 FLOW_DIR := flow
 SDC_DIR := constraints
 THREADS := 4
+ROUTE_THREADS := 8
 SAD_ROWS ?= 8
 RTL_FILES ?= $(shell if [ -f design.json ]; then python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; else ls rtl/*.sv; fi)
 
-export DESIGN_DIR FLOW_DIR BUILD_DIR PLATFORM_DIR RTL_FILES SDC_DIR SAD_ROWS FLOW_HOME
+export DESIGN_DIR FLOW_DIR BUILD_DIR PLATFORM_DIR RTL_FILES SDC_DIR SAD_ROWS FLOW_HOME ROUTE_THREADS
 
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 YOSYS := yosys -c
@@ -34,7 +35,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan global_place place cts route_global route finish views eco check_floorplan ci signoff clean
+.PHONY: synth floorplan global_place place cts hold_modes route_global route finish views eco check_floorplan ci signoff clean
 
 synth:
 	$(call stage,synth,$(RTL_FILES) flow/synth.tcl flow/clock_gate_map.v flow/clock_mux_map.v $(SETUP),$(BUILD_DIR)/synth.v,$(YOSYS) flow/synth.tcl)
@@ -54,8 +55,13 @@ check_floorplan: place
 cts: place
 	$(call stage,cts,$(BUILD_DIR)/place.odb flow/cts.tcl $(DESIGN_DIR)/clock.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/cts.odb,$(OPENROAD) flow/cts.tcl)
 
-route_global: cts
-	$(call stage,route_global,$(BUILD_DIR)/cts.odb flow/route_global.tcl $(DESIGN_DIR)/clock.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/route_global.odb,$(OPENROAD) flow/route_global.tcl)
+# Hold in the test modes, each in a session of its own on the clock tree's database.
+hold_modes: cts
+	$(call stage,hold_shift,$(BUILD_DIR)/cts.odb flow/hold_mode.tcl $(DESIGN_DIR)/clock.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/hold_shift.odb,HOLD_MODE=shift HOLD_FROM=cts $(OPENROAD) flow/hold_mode.tcl)
+	$(call stage,hold_mbist,$(BUILD_DIR)/hold_shift.odb flow/hold_mode.tcl $(DESIGN_DIR)/clock.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/hold_mbist.odb,HOLD_MODE=mbist HOLD_FROM=hold_shift $(OPENROAD) flow/hold_mode.tcl)
+
+route_global: hold_modes
+	$(call stage,route_global,$(BUILD_DIR)/hold_mbist.odb flow/route_global.tcl $(DESIGN_DIR)/clock.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/route_global.odb,$(OPENROAD) flow/route_global.tcl)
 
 route: route_global
 	$(call stage,route,$(BUILD_DIR)/route_global.odb flow/route.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/route.odb,$(OPENROAD) flow/route.tcl)

@@ -1,11 +1,16 @@
 source $::env(FLOW_DIR)/common.tcl
-load_stage cts {slow fast}
+load_stage hold_mbist {slow fast}
 source $::env(DESIGN_DIR)/clock.tcl
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+
+# M2 and M3 carry the pin access, so the global router leaves them more room than the stock 0.25, and the
+# upper layers, which were under a fifth used, take the difference.
+foreach {layer adjustment} {M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_dont_use [get_lib_cells $dont_use_cells]
 
 # GLOBAL ROUTE
