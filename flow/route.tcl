@@ -6,22 +6,10 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 if {![grt::have_routes]} { error "$build/route_global.odb has no global routes" }
 
-# DECAP AND FILL
-# Decap cells come in even widths, so plain fillers close the odd gaps in the same call (DPL-0002 on a gap of
-# 75 sites otherwise), and each threshold voltage needs fill of its own implant (DPL-0050). ASAP7 in ORFS
-# has no metal fill rules or fill layers, so no metal fill is added.
-set fill_cells {}
-foreach flavour $vt_flavours {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 FILLER FILLERxp5} { lappend fill_cells ${cell}_ASAP7_75t_$flavour }
-}
-filler_placement $fill_cells
-global_connect
-
 # DETAILED ROUTE
-# Detailed routing takes half the flow's time, so it runs on eight threads.
-set_thread_count 8
-set route_options [list -output_drc $build/route.drc -output_maze $build/route.maze -droute_end_iter 64 \
-  -drc_report_iter_step 5 -verbose 1]
+# Detailed routing takes half the flow's time, so it runs on ROUTE_THREADS threads.
+set_thread_count $::env(ROUTE_THREADS)
+set route_options [list -output_drc $build/route.drc -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_options
 set violations [drt::detailed_route_num_drvs]
 
@@ -32,6 +20,18 @@ for {set round 1} {$round <= 5 && [check_antennas] > 0} {incr round} {
   set violations [drt::detailed_route_num_drvs]
 }
 set antennas [check_antennas -report_file $build/route.antennas]
+
+# DECAP AND FILL
+# Placed after the route, as in the platform's own flow, so that the router does not carry 160,000 more
+# instances. Decap cells come in even widths, so plain fillers close the odd gaps in the same call (DPL-0002
+# on a gap of 75 sites otherwise), and each threshold voltage needs fill of its own implant (DPL-0050).
+# ASAP7 in ORFS has no metal fill rules or fill layers, so no metal fill is added.
+set fill_cells {}
+foreach flavour $vt_flavours {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 FILLER FILLERxp5} { lappend fill_cells ${cell}_ASAP7_75t_$flavour }
+}
+filler_placement $fill_cells
+global_connect
 
 check_placement -verbose
 
