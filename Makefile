@@ -66,8 +66,12 @@ route_global: hold_modes
 route: route_global
 	$(call stage,route,$(BUILD_DIR)/route_global.odb flow/route.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/route.odb,$(OPENROAD) flow/route.tcl)
 
-finish: route
-	$(call stage,finish,$(BUILD_DIR)/route.odb flow/finish.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/final.odb,$(OPENROAD) flow/finish.tcl)
+# The ECO stage repairs the routed database on its extracted wires and routes the changed nets again.
+eco: route
+	$(call stage,eco,$(BUILD_DIR)/route.odb flow/eco.tcl $(DESIGN_DIR)/eco.tcl $(DESIGN_DIR)/clock.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/eco.odb,$(OPENROAD) flow/eco.tcl)
+
+finish: eco
+	$(call stage,finish,$(BUILD_DIR)/eco.odb flow/finish.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/final.odb,$(OPENROAD) flow/finish.tcl)
 	$(call stage,final_func,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef flow/finish_mode.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/final_func.figures,FINISH_MODE=func $(OPENROAD) flow/finish_mode.tcl)
 	$(call stage,final_shift,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef flow/finish_mode.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/final_shift.figures,FINISH_MODE=shift $(OPENROAD) flow/finish_mode.tcl)
 	$(call stage,final_mbist,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef flow/finish_mode.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/final_mbist.figures,FINISH_MODE=mbist $(OPENROAD) flow/finish_mode.tcl)
@@ -86,9 +90,6 @@ views: finish
 	$(call stage,views_slow,$(VIEWS_INPUTS) $(BUILD_DIR)/views_model.sdc flow/views_corner.tcl,$(VIEWS_DIR)/$(DESIGN)_slow.lib,VIEWS_CORNER=slow $(OPENROAD) flow/views_corner.tcl)
 	$(call stage,views_typical,$(VIEWS_INPUTS) $(BUILD_DIR)/views_model.sdc flow/views_corner.tcl,$(VIEWS_DIR)/$(DESIGN)_typical.lib,VIEWS_CORNER=typical $(OPENROAD) flow/views_corner.tcl)
 	$(call stage,views_fast,$(VIEWS_INPUTS) $(BUILD_DIR)/views_model.sdc flow/views_corner.tcl,$(VIEWS_DIR)/$(DESIGN)_fast.lib,VIEWS_CORNER=fast $(OPENROAD) flow/views_corner.tcl)
-
-eco: finish
-	$(call stage,eco,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef flow/eco.tcl $(DESIGN_DIR)/eco.tcl $(DESIGN_DIR)/clock.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/eco.odb,$(OPENROAD) flow/eco.tcl)
 
 # CI
 # The model's tests and the generated cases first. Sign-off's RTL checks then run beside the flow to global

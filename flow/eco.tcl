@@ -1,13 +1,20 @@
 source $::env(FLOW_DIR)/common.tcl
-load_stage final {slow fast}
+load_stage route {slow fast}
 source $::env(DESIGN_DIR)/clock.tcl
-foreach corner {slow fast} { read_spef -corner $corner $build/final.spef }
+
+# PARASITICS
+# Repairs are judged on the routed wires, extracted as in the finish stage and read for each corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+file delete -force $build/eco_start.spef
+write_spef $build/eco_start.spef
+foreach corner {slow fast} { read_spef -corner $corner $build/eco_start.spef }
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use [get_lib_cells $dont_use_cells]
-if {![grt::have_routes]} { error "$build/final.odb has no global routes" }
+if {![grt::have_routes]} { error "$build/route.odb has no global routes" }
 report_stage eco_start
 
 # A net's pins with their cells' masters and places. A net whose list changes in the edits is routed again.
@@ -66,9 +73,8 @@ puts "ECO: $changed nets to route again"
 global_route -end_incremental
 
 # ROUTING
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R}
-global_connect
-set route_options [list -output_drc $build/eco.drc -output_maze $build/eco.maze -droute_end_iter 64 -verbose 1]
+set_thread_count $::env(ROUTE_THREADS)
+set route_options [list -output_drc $build/eco.drc -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_options
 set violations [drt::detailed_route_num_drvs]
 
@@ -80,8 +86,13 @@ for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
 }
 set antennas [check_antennas -report_file $build/eco.antennas]
 
-# FILL
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# DECAP AND FILL
+# As in the route stage, every flavour, since each threshold voltage needs fill of its own implant.
+set fill_cells {}
+foreach flavour $vt_flavours {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 FILLER FILLERxp5} { lappend fill_cells ${cell}_ASAP7_75t_$flavour }
+}
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
