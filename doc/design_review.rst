@@ -190,13 +190,13 @@ macro lost all its stacks.
        22.5 um of a 1.2 um strap that is 32 mV, above the 18.9 mV limit, and the
        analysis gave 25 to 36 mV for one macro alone. The specification's 10 mV left
        this path out.
-     - Open. A trial on the floorplan database continued the macros' M8 straps across
-       every channel and abutment, narrowing to 0.144 um straps on their own net's rails
-       over the other net's channel M9 strap, so that each row carries a continuous M8
-       bus per net. With the macro estimates alone the flow's analysis then read 12.1 mV
-       (VDD) and 18.0 mV (VSS) at the worst macro, with no shorts and no deck rule beyond
-       the stock ones. It is not yet in the flow. The VSS figure is set by a bump that
-       lands on one strap only (DR-19).
+     - The macros' M8 straps now continue across every channel and abutment, narrowing
+       to 0.144 um straps on their own net's rails over the other net's channel M9 strap,
+       so that each row carries a continuous M8 bus per net (flow/pdn.tcl, CHANNEL
+       CROSSINGS, commit 942a68d). With the macro estimates alone the flow's analysis
+       read 12.1 mV (VDD) and 18.0 mV (VSS) at the worst macro on the floorplan trial,
+       with no shorts and no deck rule beyond the stock ones. The 15.1 mV aimed at
+       (80% of the limit) is not reached on VSS, which DR-19 limits.
      - Sign-off ir check on the routed layout (first whole run, runs table).
    * - DR-17
      - medium
@@ -212,7 +212,9 @@ macro lost all its stacks.
      - medium
      - The M8 over the logic stops short of the code store, so no M8 crosses x = 100 um
        between y = 127 and 141 um, where the current store's bank 0 feeds in.
-     - Open, with DR-16.
+     - Open. A trial drew the band straps across the code store up to its stack pads, so
+       both nets cross x = 100 um near y = 131 um. It came with the M9 pitch of DR-19 and
+       was not taken into the flow with it.
      - Sign-off ir check (first whole run).
    * - DR-19
      - medium
@@ -220,8 +222,18 @@ macro lost all its stacks.
        on one strap or two by its position. Only 18 VSS bumps fit, so a VSS bump feeds
        9.8 mA, not 7.9. The integration notes gave 22 VDD pins where the floorplan makes
        24.
-     - The integration notes give the pin counts of the floorplan run. The strap offset
-       is not yet tied to the bump pattern (open, with DR-16).
+     - The integration notes give the pin counts of the floorplan run. Open. A trial at
+       an M9 pitch of a seventh of the bump pitch (7.143 um), each pair centred between a
+       VDD and a VSS bump column, put every bump on two straps of its net (48 VDD and 36
+       VSS pins) and read 11.0 mV (VDD) and 12.7 mV (VSS) at the worst store macro with
+       1.9 to 2.0 um straps. It needs 41% more rail stacks through M3 to M7 and moves the
+       code store by 1.39 um, and at 2.0 um one via cell broke V8.AUX.1, which is not a
+       stock rule. It was left out of the first whole run, whose detailed routing is the
+       open risk, and is taken up with the sign-off drop figures.
+       In that trial the worst nodes of the whole analysis were two clock gates in the
+       PE array (31.3 mV VDD, 27.0 mV VSS), each drawing its whole clock net's power
+       (0.435 mA) before the tree exists. The rails and stacks set that drop, not M8 or
+       M9.
      - Pin counts printed by the floorplan stage (24 VDD, 33 VSS).
    * - DR-20
      - medium
