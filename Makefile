@@ -6,7 +6,7 @@ DESIGN_DIR := flow/$(DESIGN)
 FLOW_DIR := flow
 SDC_DIR := constraints
 THREADS := 4
-ROUTE_THREADS := 8
+ROUTE_THREADS := 12
 SAD_ROWS ?= 8
 RTL_FILES ?= $(shell if [ -f design.json ]; then python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; else ls rtl/*.sv; fi)
 

@@ -73,16 +73,20 @@ puts "ECO: $changed nets to route again"
 global_route -end_incremental
 
 # ROUTING
-set_thread_count $::env(ROUTE_THREADS)
-set route_options [list -output_drc $build/eco.drc -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_options
-set violations [drt::detailed_route_num_drvs]
-
-# Rerouted long nets can break the antenna rules again.
-for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas -ratio_margin 10
+# With no net changed the routed wires stand as the route stage left them, clean, and the router is not run.
+set violations 0
+if {$changed > 0} {
+  set_thread_count $::env(ROUTE_THREADS)
+  set route_options [list -output_drc $build/eco.drc -droute_end_iter 64 -verbose 1]
   detailed_route {*}$route_options
   set violations [drt::detailed_route_num_drvs]
+
+  # Rerouted long nets can break the antenna rules again.
+  for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas -ratio_margin 10
+    detailed_route {*}$route_options
+    set violations [drt::detailed_route_num_drvs]
+  }
 }
 set antennas [check_antennas -report_file $build/eco.antennas]
 
