@@ -182,5 +182,7 @@ scan_out[k].
 * The macros are not in the chains and are covered by MBIST.
 
 We check chain count, balance and the gate at each chain end on the placed database
-(``flow/check_floorplan.tcl``).
-A shift simulation through every chain is not yet in the repository.
+(``flow/check_floorplan.tcl``) and again on the final one (``checks/chains.tcl``).
+``checks/scan_shift.py`` writes the final netlist, shifts a random pattern through every
+chain in Icarus with the kit's cell models and checks each bit at scan_out with its
+inversion. Both run in ``make signoff``.

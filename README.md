@@ -80,8 +80,12 @@ OpenROAD-flow-scripts in `$FLOW_HOME` (default /opt/orfs/flow).
 | runs/ | run table, run records and layout pictures |
 
 `make synth`, `make floorplan`, `make global_place`, `make place`, `make cts`,
-`make route_global`, `make route`, `make finish`, `make views` and `make eco` build under
-build/kodiak_ime/. A stage is redone only when the content of its inputs changes.
+`make hold_modes`, `make route_global`, `make route`, `make eco`, `make finish` and
+`make views` build under build/kodiak_ime/, in that order. hold_modes repairs hold in the
+shift and mbist modes, each read alone after the clock tree, and the ECO stage repairs the
+routed database on its extracted wires ahead of finish, so the final database includes
+it. A stage is redone only when the content of its inputs changes. Detailed routing runs
+on 12 threads (ROUTE_THREADS) and the other stages on 4 (THREADS).
 
 ## Open items
 
