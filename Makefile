@@ -66,9 +66,14 @@ route_global: hold_modes
 route: route_global
 	$(call stage,route,$(BUILD_DIR)/route_global.odb flow/route.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/route.odb,$(OPENROAD) flow/route.tcl)
 
-# The ECO stage repairs the routed database on its extracted wires and routes the changed nets again.
+# The ECO stage repairs the routed database on its extracted wires, hold in shift and mbist first, each in a
+# session of its own, then func, whose session routes every changed net again.
+ECO_INPUTS := flow/eco.tcl $(DESIGN_DIR)/eco.tcl $(DESIGN_DIR)/clock.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS)
+
 eco: route
-	$(call stage,eco,$(BUILD_DIR)/route.odb flow/eco.tcl $(DESIGN_DIR)/eco.tcl $(DESIGN_DIR)/clock.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/eco.odb,$(OPENROAD) flow/eco.tcl)
+	$(call stage,eco_shift,$(BUILD_DIR)/route.odb $(ECO_INPUTS),$(BUILD_DIR)/eco_shift.odb,ECO_MODE=shift ECO_FROM=route $(OPENROAD) flow/eco.tcl)
+	$(call stage,eco_mbist,$(BUILD_DIR)/eco_shift.odb $(ECO_INPUTS),$(BUILD_DIR)/eco_mbist.odb,ECO_MODE=mbist ECO_FROM=eco_shift $(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,$(BUILD_DIR)/eco_mbist.odb $(ECO_INPUTS),$(BUILD_DIR)/eco.odb,ECO_MODE=func ECO_FROM=eco_mbist $(OPENROAD) flow/eco.tcl)
 
 finish: eco
 	$(call stage,finish,$(BUILD_DIR)/eco.odb flow/finish.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/final.odb,$(OPENROAD) flow/finish.tcl)

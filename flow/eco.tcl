@@ -1,21 +1,32 @@
 source $::env(FLOW_DIR)/common.tcl
-load_stage route {slow fast}
+set mode $::env(ECO_MODE)
+set stage [expr {$mode eq "func" ? "eco" : "eco_$mode"}]
+load_stage $::env(ECO_FROM) {slow fast}
 source $::env(DESIGN_DIR)/clock.tcl
 
 # PARASITICS
 # Repairs are judged on the routed wires, extracted as in the finish stage and read for each corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-file delete -force $build/eco_start.spef
-write_spef $build/eco_start.spef
-foreach corner {slow fast} { read_spef -corner $corner $build/eco_start.spef }
+file delete -force $build/${stage}_start.spef
+write_spef $build/${stage}_start.spef
+foreach corner {slow fast} { read_spef -corner $corner $build/${stage}_start.spef }
+
+# MODE
+# Each test mode is repaired for hold in a session of its own ahead of func, since two modes in one session
+# crash the timer. Their sessions leave the changed nets unrouted, and the func session routes them with
+# its own.
 set ::clock_tree_built 1
-read_constraints func
+if {$mode eq "func"} {
+  read_constraints func
+} else {
+  read_sdc $::env(SDC_DIR)/$mode.sdc
+}
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use [get_lib_cells $dont_use_cells]
-if {![grt::have_routes]} { error "$build/route.odb has no global routes" }
-report_stage eco_start
+if {![grt::have_routes]} { error "$build/$::env(ECO_FROM).odb has no global routes" }
+report_stage ${stage}_start
 
 # A net's pins with their cells' masters and places. A net whose list changes in the edits is routed again.
 proc net_pins {net} {
@@ -40,7 +51,13 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 global_route -start_incremental
-source $::env(DESIGN_DIR)/eco.tcl
+if {$mode eq "func"} {
+  source $::env(DESIGN_DIR)/eco.tcl
+} else {
+  unset_dont_use [get_lib_cells $hold_buffers]
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use [get_lib_cells $hold_buffers]
+}
 
 # LEGALIZATION
 # Cells that the edits left alone are locked, so that only new and resized cells move.
@@ -71,6 +88,17 @@ foreach net [$block getNets] {
 }
 puts "ECO: $changed nets to route again"
 global_route -end_incremental
+if {$mode ne "func"} {
+  report_stage $stage
+  save_stage $stage
+  exit
+}
+
+# Nets left without wires by the test-mode sessions are routed here too.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr changed }
+}
 
 # ROUTING
 # With no net changed the routed wires stand as the route stage left them, clean, and the router is not run.

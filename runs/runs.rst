@@ -24,4 +24,9 @@ first routed flow      clock tree    -138.4  -6,152  -0.2   n/a       n/a  30,00
 first routed flow      global route  -18.1   -633    +4.7   0         n/a  30,059  c09970a  First routed run and sign-off
 first routed flow      detail route  n/a     n/a     n/a    n/a       n/a  n/a     76185ae  First routed run and sign-off
 segment clock fix      clock tree    -30.2   -2,234  -3.6   n/a       n/a  30,032  499d4b7  Shift-mode hold at the ring segment
+route set-up test      detail route  n/a     n/a     n/a    0         n/a  n/a     29f8bdc  Detailed routing set-up
+second routed flow     placement     +0.5    0       +31.2  n/a       n/a  29,342  29f8bdc  Second routed run
+second routed flow     clock tree    -30.2   -2,234  -3.6   n/a       n/a  30,032  29f8bdc  Second routed run
+second routed flow     shift hold    n/a     n/a     +5.0   n/a       n/a  30,063  29f8bdc  Second routed run
+second routed flow     global route  -9.3    -235    +5.0   0         n/a  30,105  29f8bdc  Second routed run
 =====================  ============  ======  ======  =====  ========  ===  ======  =======  =====================================================
