@@ -100,32 +100,31 @@ foreach net [$block getNets] {
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr changed }
 }
 
-# ROUTING
-# With no net changed the routed wires stand as the route stage left them, clean, and the router is not run.
-set violations 0
-if {$changed > 0} {
-  set_thread_count $::env(ROUTE_THREADS)
-  set route_options [list -output_drc $build/eco.drc -droute_end_iter 64 -verbose 1]
-  detailed_route {*}$route_options
-  set violations [drt::detailed_route_num_drvs]
-
-  # Rerouted long nets can break the antenna rules again.
-  for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-    repair_antennas -ratio_margin 10
-    detailed_route {*}$route_options
-    set violations [drt::detailed_route_num_drvs]
-  }
-}
-set antennas [check_antennas -report_file $build/eco.antennas]
-
 # DECAP AND FILL
-# As in the route stage, every flavour, since each threshold voltage needs fill of its own implant.
+# Placed ahead of the router's last pass, so that the router sees them, since decap added after routing can
+# break spacing to the wires. Every flavour, since each threshold voltage needs fill of its own implant.
 set fill_cells {}
 foreach flavour $vt_flavours {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 FILLER FILLERxp5} { lappend fill_cells ${cell}_ASAP7_75t_$flavour }
 }
 filler_placement $fill_cells
 global_connect
+
+# ROUTING
+# The router runs even with no net changed, to check the wires against the fill.
+set_thread_count $::env(ROUTE_THREADS)
+set route_options [list -output_drc $build/eco.drc -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_options
+set violations [drt::detailed_route_num_drvs]
+
+# Rerouted long nets can break the antenna rules again.
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas -ratio_margin 10
+  detailed_route {*}$route_options
+  set violations [drt::detailed_route_num_drvs]
+}
+set antennas [check_antennas -report_file $build/eco.antennas]
+
 check_placement -verbose
 
 estimate_parasitics -global_routing
