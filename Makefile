@@ -120,10 +120,17 @@ ci:
 	grep -q "^SIGNOFF PARTIAL" $(BUILD_DIR)/signoff_ci.log
 
 # SIGN-OFF
-# The whole flow to GDS, the sign-off command, then the project's own checks on the final database.
-signoff: views
+# The whole flow to GDS, then the sign-off command beside the hand-off views and the project's own checks on
+# the final database. Every check runs even after one fails. SIGNOFF_ARGS=--record writes runs/signoff.csv.
+SIGNOFF_ARGS ?=
+SIGNOFF_JOBS := 8
+
+signoff: finish
+	mkdir -p build
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff_full \
+	  > build/signoff_full.log 2>&1 & command=$$!; \
 	failed=""; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff_full || failed="$$failed signoff"; \
+	$(MAKE) views || failed="$$failed views"; \
 	checks/scan_shift.py $(BUILD_DIR)/final.odb || failed="$$failed scan_shift"; \
 	checks/xcheck.py || failed="$$failed xcheck"; \
 	checks/chains.tcl $(BUILD_DIR)/final.odb || failed="$$failed chains"; \
@@ -131,6 +138,8 @@ signoff: views
 	checks/outline.tcl $(BUILD_DIR)/final.odb $(BUILD_DIR)/floorplan.odb || failed="$$failed outline"; \
 	checks/test_figures.py $(BUILD_DIR)/final.odb || failed="$$failed test_figures"; \
 	checks/port_skew.tcl $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef || failed="$$failed port_skew"; \
+	wait $$command || failed="$$failed signoff"; \
+	tail -40 build/signoff_full.log; \
 	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
 
 clean:
