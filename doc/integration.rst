@@ -264,8 +264,6 @@ Open items
 
 * Sign-off of func, mbist and shift on the routed block is open (runs table, first routed
   run), including hold between ring and core flip-flops in shift at the fast corner.
-* ``make eco`` changes the database after ``make finish`` has written the views, so an
-  ECO is not yet carried into GDS, netlist and SPEF.
 * The split of the 3% drop budget between the chip's grid and the block is not agreed.
   Until it is, the chip's grid must keep its own drop within 3% less the block's measured
   drop, and the block's own drop over the macro rows is open (design review DR-16).
