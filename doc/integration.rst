@@ -170,6 +170,9 @@ to M7.
   5.2 um pitch per pair and carry the macros' M4 stripes up to M9. Over the logic they are
   0.144 um wide and lie on every second rail of their net, joined to M9 by the rails'
   stacks. They stop 1.5 um short of every macro.
+* The macros' M8 straps continue across every channel and abutment in their row, and
+  narrow to 0.144 um straps on their own net's rails where they pass over the other net's
+  M9 strap in the channel. Each macro row thus carries one M8 bus per net.
 * The rails reach M9 by via stacks two cuts wide at 114 nm cut pitch. The code store's M4
   stripes reach M9 by stacks over the macro.
 
@@ -185,8 +188,31 @@ The static drop budget is 3% of the 0.63 V supply (18.9 mV) per rail for the chi
 block together, since the drop of the chip's grid down to the bumps and the block's drop
 from the bumps to the cells add. The flow measures the block's own part, from the pins
 under the bumps to every cell, with the macro estimates below and 40 mW of logic spread
-over the cells by area until a workload gives the activity. The figures are pending the
-placed run, which writes them to ``place.figures`` (ir_drop_vdd_pct and ir_drop_vss_pct).
+over the cells by area until a workload gives the activity. At placement it writes them
+to ``place.figures`` (ir_drop_vdd_pct and ir_drop_vss_pct). In the second routed run it
+read 38.1 mV (VDD) and 35.3 mV (VSS), both at clock gates of the PE array that draw their
+whole clock net's power before the clock tree exists, so the figure that counts is
+sign-off's on the routed layout, which is pending.
+
+Two engines in the SoC
+----------------------
+
+The SoC carries one engine per encoder pipe. Each is an instance of the same block, placed
+without rotation or mirroring, since the pixel links must face the fetch unit on the west
+and the results link its neighbour on the east.
+
+* The two instances stand one above the other, each in its own pipe's row. The block has
+  no pins on its south edge, so an engine's south edge can face the other's north edge
+  across a channel that carries only the ring, test and clock wires to the northern pins.
+* Each instance is placed so that an SoC VDD bump lies at (12.5, 12.5) um from its
+  origin. Every bump then lands on its M9 straps exactly as in the block's own drop
+  analysis.
+* The two ring segments are chained ring_so to ring_si, and the driver shifts one frame
+  per segment (Kodiak-IME test modes, Register ring). Each engine brings its own 16
+  scan_in and 16 scan_out ports.
+* The block uses every layer from M1 to M9, so the SoC routes no wire over it and keeps
+  its own straps off it. The LEF abstract carries an obstruction over the block on every
+  routed layer.
 
 Macro estimates
 ---------------
