@@ -56,6 +56,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # A scan chain passes between the domains where it enters or leaves the ring segment. Scan data moves only
 # in shift mode, where both domains run on clk and that mode times it. scan_en is held at 0 here, so the
-# scan data pins never capture across the crossing and its bound does not apply to them.
-set_false_path -from [get_clocks ring_clk] -to [get_pins -of_objects [all_registers -clock clk] -filter "lib_pin_name == SI"]
-set_false_path -from [get_clocks clk] -to [get_pins -of_objects [all_registers -clock ring_clk] -filter "lib_pin_name == SI"]
+# scan data pins never capture across the crossing, and they are bounded by the ring period instead of the
+# core period.
+set scan_data_to_core [get_pins -of_objects [all_registers -clock clk] -filter "lib_pin_name == SI"]
+set scan_data_to_ring [get_pins -of_objects [all_registers -clock ring_clk] -filter "lib_pin_name == SI"]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -to $scan_data_to_core
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to $scan_data_to_ring
