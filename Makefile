@@ -10,7 +10,7 @@ ROUTE_THREADS := 12
 SAD_ROWS ?= 8
 RTL_FILES ?= $(shell if [ -f design.json ]; then python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; else ls rtl/*.sv; fi)
 
-export DESIGN_DIR FLOW_DIR BUILD_DIR PLATFORM_DIR RTL_FILES SDC_DIR SAD_ROWS FLOW_HOME ROUTE_THREADS
+export DESIGN_DIR FLOW_DIR BUILD_DIR PLATFORM_DIR RTL_FILES SDC_DIR SAD_ROWS FLOW_HOME ROUTE_THREADS THREADS
 
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 YOSYS := yosys -c
@@ -97,6 +97,11 @@ views: finish
 	$(call stage,views_fast,$(VIEWS_INPUTS) $(BUILD_DIR)/views_model.sdc flow/views_corner.tcl,$(VIEWS_DIR)/$(DESIGN)_fast.lib,VIEWS_CORNER=fast $(OPENROAD) flow/views_corner.tcl)
 
 # CI
+# CI has the machine to itself, so the flow and the sign-off checks beside it take more cores than the
+# stages' default, each at a fixed count.
+CI_THREADS := 8
+CI_JOBS := 6
+
 # The model's tests and the generated cases first. Sign-off's RTL checks then run beside the flow to global
 # placement and its checks, and both must pass. A warning that a constraint names nothing fails the run as
 # well, since the timer only warns. The early run and the floorplan check read the legalized copy.
@@ -106,10 +111,10 @@ ci:
 	git diff --exit-code tests/cases
 	test -z "$$(git status --porcelain tests/cases)"
 	mkdir -p $(BUILD_DIR)
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_ci \
+	signoff run signoff/$(DESIGN).toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_ci \
 	  > $(BUILD_DIR)/signoff_ci.log 2>&1 & rtl_checks=$$!; \
 	  ( set -e; \
-	    $(MAKE) global_place; \
+	    $(MAKE) global_place THREADS=$(CI_THREADS); \
 	    status=0; grep -E '\[WARNING STA-[0-9]+\] .*not found' $(BUILD_DIR)/logs/floorplan.log $(BUILD_DIR)/logs/global_place.log || status=$$?; \
 	    test $$status -eq 1 || { echo "a constraint matches nothing, or a flow log is missing"; exit 1; }; \
 	    signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD_DIR)/global_place_legal.odb --out $(BUILD_DIR)/signoff_early; \

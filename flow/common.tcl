@@ -1,7 +1,8 @@
 source $::env(DESIGN_DIR)/setup.tcl
 set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
-set_thread_count $threads
+# The Makefile's THREADS, where it is set, pins the count, so that CI can run the same stages on more cores.
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : $threads}]
 
 # PLATFORM
 proc load_platform {corners} {

@@ -47,7 +47,9 @@ check_placement -verbose
 # TRUNK RULE
 # The rule goes on after repair, since repair_timing stops on nets that already carry one (ODB-0445). The
 # router takes one layer range for every clock net, so the trunk shares the route stage's clock layers.
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
+# The trunk keeps the default width: at double width the router left its last markers (Rect Only on M4 and
+# M5) at the trunk's vias, where the wider wire and the via's pad merge into shapes that are not rectangles.
+create_ndr -name clock_trunk -spacing {*2}
 foreach net [clock_trunk_nets clk] {
   assign_ndr -ndr clock_trunk -net $net
 }
