@@ -49,5 +49,57 @@ Detailed routing
 ----------------
 
 The first try was killed by the kernel in iteration 1, when a sign-off run started beside
-it took the memory that the router needed. Its iteration 0 took 29 minutes on 12 threads
-(47 minutes on 8 in the set-up test) and left 26,580 markers, at a peak of 33.8 GB.
+it took the memory that the router needed. The second try ran the same set-up from the
+same database and repeated the first try's iteration 0 exactly.
+
+=========  ========  ============  =======
+iteration  markers   time          peak GB
+=========  ========  ============  =======
+0          26,580    31 min 31 s   33.4
+1          4,633     38 min 58 s   37.1
+2          3,551     21 min 29 s   37.1
+3          401       12 min 17 s   37.1
+4          255       3 min 20 s    37.1
+5          223       2 min 14 s    37.1
+6          198       2 min 4 s     37.1
+7          182       2 min 4 s     37.1
+8          156       2 min 39 s    37.1
+9          147       2 min 47 s    37.1
+10         138       2 min 57 s    37.1
+11         128       3 min 11 s    37.4
+12         121       4 min 2 s     38.2
+=========  ========  ============  =======
+
+Pin access took 6 min 50 s on 12 threads. After iteration 3 the markers fell by about ten
+an iteration. The router's report after iteration 10 held 138 markers: 123 Rect Only and
+12 metal spacing markers on M4 and M5, and 3 end-of-line keep-out markers. Of them, 84
+lay on clock nets and the rest on other nets of the clock trunk, all of which carry the
+trunk rule at double width and double spacing::
+
+   violation type: Rect Only
+           srcs: net:clknet_4_5_0_clk_regs
+           bbox = (163.8240, 122.5760) - (163.8480, 122.6030) on Layer M5
+   violation type: Metal Spacing
+           srcs: net:VDD net:clknet_2_3_0_clk
+           bbox = (223.9170, 114.1320) - (223.9200, 114.1980) on Layer M4
+
+The wider wire and the pad of a via on it merge into shapes that are not rectangles,
+which the kit's M4 and M5 forbid. The trunk rule now keeps the default width and only
+doubles the spacing (commit fb2f30d).
+
+The run was stopped in iteration 12 with 121 markers, after 2 hours 25 minutes of
+detailed routing, for two reasons. The sign-off command's early run showed that the new
+false path on the scan data pins (commit 99a4617) broke its constrained check, which
+lets no false path override a crossing bound, so the constraints changed (commit
+837091d, a bound of one ring period instead) and with them every stage's inputs. And the
+clean-checkout CI rehearsal of those constraints needed the memory that the router held.
+So this run made no GDS, and the next run starts again from the floorplan with the fixed
+constraints and trunk rule.
+
+Not run
+-------
+
+The ECO stage, finishing, the views, sign-off and the own checks on a routed database.
+The own scan shift simulation passed through all 16 chains of the placed database
+(``checks/scan_shift.py build/kodiak_ime/place.odb``, 12 minutes), and the four-state
+Icarus run passed (16 s).
