@@ -8,34 +8,38 @@ synthesis. The RTL is frozen at commit a61c5bc. Its outline, derived in the spec
 (Floorplan) from 52% starting utilization at 1.6:1, is a die of 297.65 x 186.84 um
 (55,613 um2) around a core of 295.49 x 184.68 um.
 
-The design is not signed off. The first run of the whole flow reached global routing with
-no overflow, and its detailed routing had not finished when this was written, so no
-sign-off run on a routed layout exists yet. The open items are listed below and in
+The design is not signed off, and no routed layout or sign-off run on one exists yet. The
+second run of the whole flow reached global routing with no overflow and routed in detail
+to 121 router markers in 12 iterations, and was then stopped because the constraints
+changed under it (run record "Second routed run"). The open items are listed below and in
 signoff/pending.
 
 ![Floorplan with the power grid](runs/floorplan.png)
 
 ## Targets
 
-"First routed run" is the run of record "First routed run and sign-off"; its stages ran
-from commits a61c5bc (RTL) to 76185ae (detailed routing).
+"Second routed run" is the run of record "Second routed run"; its stages up to global
+routing ran from commit 29f8bdc (RTL a61c5bc) and detailed routing from 1d32902. "First
+routed run" is the run of record "First routed run and sign-off" (commits a61c5bc to
+76185ae).
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, hold at FF | global route, propagated clocks, estimated wires: setup -18.1 ps (TNS -633 ps), hold +4.7 ps in func; shift and mbist not timed on it | first routed run, c09970a |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, hold at FF | global route, propagated clocks, estimated wires, one corner a session: setup -16.2 ps in func and mbist, hold +5.0 ps in func and mbist and -6.4 ps in shift (one SI path) | second routed run, 29f8bdc |
 | standard cells | about 50,000 (ceiling 100,000) | 77,253 at synthesis, 8 SAD rows (planned size by unit in the specification) | first routed run, a61c5bc |
 | SRAM macros | 23 | 23 | synthesis |
 | CTU slot at 16 SAD rows | at most 6,144 cycles | 5,089 (10,178 at 8 rows) | bench test=workload, 7c5d712 |
 | step start after a dependent step | at most 16 cycles | 16, asserted in ime_seq | bench test=latency |
 | MBIST | under 20,000 cycles, pass or fail per macro | 5,150; each of the 23 macros faulted alone sets its own bit only | bench test=mbist, 7c5d712 |
-| scan chains | at most 16, balanced within 5% | 16 chains of 872 to 873 flip-flops | first routed run (global placement), fb22eef |
+| scan chains | at most 16, balanced within 5% | 16 chains of 872 to 873 flip-flops; shift simulation passes through all 16 on the placed database | flow/check_floorplan.tcl and checks/scan_shift.py, second routed run, 29f8bdc |
 | outline | 1.6:1, long side east-west, 52% start | core 295.49 x 184.68 um (1.60:1), 51.8% at the floorplan | checks/outline.tcl, first routed run |
 | SLVT share | at most 35% of cells | 8.6% at synthesis, 11.5% after global route | checks/slvt_share.tcl, first routed run |
-| static IR drop | 3% per rail | not measured on a routed layout; by hand 1.6% over the logic and 5.1% at the store macros (design review DR-16) | specification (Power grid) |
-| layers | signals M1-M7, grid M8-M9 | signals M2-M7; grid M1/M2 rails, M8 and M9 straps | flow/pdn.tcl, fb22eef |
+| static IR drop | 3% per rail | not measured on a routed layout; floorplan trial of the macro rows' M8 buses 12.1 mV (1.9%) VDD and 18.0 mV (2.9%) VSS at the worst macro with macro currents alone | design review DR-16, 942a68d |
+| layers | signals M1-M7, grid M8-M9 | signals M2-M7; grid M1/M2 rails, M8 and M9 straps | flow/pdn.tcl, 942a68d |
 | clock slew | at most 60 ps at the typical corner | 55.3 ps worst register clock pin | run record "Clock tree on the placed design" (trial) |
 | port register skew | reported | ref 55.7, cur 36.0, res 37.3, ring 67.2 ps; mean insertion 585 to 599 ps | checks/port_skew.tcl, first routed run (global route) |
-| sign-off | SIGNOFF PASS in func, shift and mbist | not run on a routed layout | |
+| die area | at most 55,613 um2 (locked goal) | 55,613 um2 (297.65 x 186.84 um) | floorplan, second routed run |
+| sign-off | SIGNOFF PASS in func, shift and mbist | not run on a routed layout; early run on the global placement passes lock, placement, exceptions, constrained and sdc | signoff run --early, 837091d |
 
 ## Test command
 
@@ -89,18 +93,18 @@ on 12 threads (ROUTE_THREADS) and the other stages on 4 (THREADS).
 
 ## Open items
 
-- Detailed routing of the first routed run was stopped before it finished, so there is no
-  final database, GDS, hand-off view or sign-off run on a routed layout yet.
-  signoff/pending lists each check with its reason and figure so far.
-- The grid over the store macro rows misses the 3% drop limit by hand (32 mV for a store
-  macro's current along its M9 straps, design review DR-16). The flow's own drop analysis
-  agrees with a hand calculation over the rows but cuts some M9 straps at the macro rows,
-  so its macro figures are not quoted (run record "Drop analysis at placement against a
-  hand calculation").
-- Shift-mode hold: the flow repairs hold in func only. With the ring segment's clock now
-  joined to the tree after it is built, a clock tree trial reads -113 ps in shift, on the
-  three port paths into the first synchronizer stages (run record "Shift-mode hold at the
-  ring segment"); the first routed run's tree had -752 ps.
+- No routed layout yet. The second routed run's detailed routing came down to 121 markers
+  in 12 iterations (2 hours 17 minutes on 12 threads), the last ones at the double-width
+  clock trunk's vias, and was stopped when the constraints changed. The trunk now keeps
+  the default width. The next run starts from the floorplan. signoff/pending lists each
+  check with its reason and figure so far.
+- The grid over the macro rows: with the M8 buses across the channels the floorplan trial
+  reads 18.0 mV on VSS at the worst macro with the macro currents alone, above the 15.1 mV
+  aimed at. A grid with the M9 pitch tied to the bumps read 12.7 mV in a trial but needs
+  41% more stacks through M3 to M7 (design review DR-16, DR-18, DR-19).
+- Hold in shift: the test-mode hold stages met shift hold after the clock tree, and global
+  route read -6.4 ps on one SI path, which the ECO stage's shift session is there to
+  repair on the routed database. It has run only on a global-route database.
 - CI takes 30 minutes from a clean checkout, against the 20 aimed at.
 - The testbench's known gaps and the mutants that no port can show are listed in
   the verification note (Known gaps).
