@@ -29,10 +29,10 @@ global route    1,574 s      overflow 0 (21.2% usage, M2 33.3%), 16 + 290 buffer
 ==============  ===========  ==========================================================
 
 At global route each mode was also read alone, one corner per session, as sign-off
-reads it (estimated wires):
+reads it (estimated wires, slack in ps):
 
 =====  ======  =========  ======  =====================================================
-mode   corner  setup ps   hold ps  worst hold endpoint
+mode   corner  setup      hold    worst hold endpoint
 =====  ======  =========  ======  =====================================================
 func   slow    -16.2      +16.6
 func   fast    +202.3     +5.0
