@@ -50,10 +50,11 @@ that the case generator reproduces tests/cases, and runs `signoff run --only
 lock,design,bench,coverage,mutants` beside the flow through global placement. The
 global placement stage fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply pin. CI then runs `signoff run --early`
-and flow/check_floorplan.tcl on a legalized copy of that database. From a clean checkout
-it took 1,783 s (30 minutes) at commit 0ee7b35, against the 20 minutes aimed at:
-synthesis, floorplan and global placement take about 25 minutes of it, and the mutants
-about 25 minutes beside them.
+and flow/check_floorplan.tcl on a legalized copy of that database. From a clean checkout it
+took 1,938 s (32 minutes) at commit fb2f30d, against the 20 minutes aimed at, with another
+run of the flow on 4 threads sharing the machine. Synthesis took 10 minutes, the floorplan 3,
+global placement on 8 threads 12, and the early run and the floorplan check 9. The mutants
+took 22 minutes beside them.
 
 `make signoff` takes the flow to GDS and the hand-off views, runs the sign-off command and
 then the project's own checks in checks/ (scan shift simulation through every chain, a
@@ -105,6 +106,6 @@ on 12 threads (ROUTE_THREADS) and the other stages on 4 (THREADS).
 - Hold in shift: the test-mode hold stages met shift hold after the clock tree, and global
   route read -6.4 ps on one SI path, which the ECO stage's shift session is there to
   repair on the routed database. It has run only on a global-route database.
-- CI takes 30 minutes from a clean checkout, against the 20 aimed at.
+- CI takes 32 minutes from a clean checkout (rehearsal at fb2f30d, with another flow run beside it), against the 20 aimed at. Eight threads did not shorten global placement, whose time goes to timing-driven repair.
 - The testbench's known gaps and the mutants that no port can show are listed in
   the verification note (Known gaps).
