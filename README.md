@@ -106,6 +106,6 @@ on 12 threads (ROUTE_THREADS) and the other stages on 4 (THREADS).
 - Hold in shift: the test-mode hold stages met shift hold after the clock tree, and global
   route read -6.4 ps on one SI path, which the ECO stage's shift session is there to
   repair on the routed database. It has run only on a global-route database.
-- CI takes 32 minutes from a clean checkout (rehearsal at fb2f30d, with another flow run beside it), against the 20 aimed at. Eight threads did not shorten global placement, whose time goes to timing-driven repair.
+- CI takes 32 minutes from a clean checkout (rehearsal at fb2f30d, with another flow run beside it), against the 20 aimed at. Eight threads did not shorten global placement on the shared machine (726 s, against 687 s on 4 threads alone).
 - The testbench's known gaps and the mutants that no port can show are listed in
   the verification note (Known gaps).
