@@ -96,6 +96,14 @@ clean-checkout CI rehearsal of those constraints needed the memory that the rout
 So this run made no GDS, and the next run starts again from the floorplan with the fixed
 constraints and trunk rule.
 
+Restart
+-------
+
+The flow was started again from the floorplan on the fixed constraints and trunk rule
+(stage inputs of commit fb2f30d) and reached global routing by the end of the session.
+The clock tree read setup -23.5 ps (TNS -2,324 ps) and hold -4.2 ps, and the shift hold
+stage added 107 hold buffers (307 in the second run) and met +5.0 ps.
+
 Not run
 -------
 
