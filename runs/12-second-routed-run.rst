@@ -102,7 +102,8 @@ Restart
 The flow was started again from the floorplan on the fixed constraints and trunk rule
 (stage inputs of commit fb2f30d) and reached global routing by the end of the session.
 The clock tree read setup -23.5 ps (TNS -2,324 ps) and hold -4.2 ps, and the shift hold
-stage added 107 hold buffers (307 in the second run) and met +5.0 ps.
+stage added 107 hold buffers (307 in the second run) and met +5.0 ps. Global routing
+took 1,388 s and read setup -14.3 ps (TNS -560 ps) and hold +2.8 ps in func.
 
 Not run
 -------

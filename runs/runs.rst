@@ -31,4 +31,5 @@ second routed flow     shift hold    n/a     n/a     +5.0   n/a       n/a  30,06
 second routed flow     global route  -9.3    -235    +5.0   0         n/a  30,105  29f8bdc  Second routed run
 second routed flow     detail route  n/a     n/a     n/a    n/a       121  n/a     1d32902  Second routed run
 restart                clock tree    -23.5   -2,324  -4.2   n/a       n/a  30,032  fb2f30d  Second routed run
+restart                global route  -14.3   -560    +2.8   0         n/a  30,095  fb2f30d  Second routed run
 =====================  ============  ======  ======  =====  ========  ===  ======  =======  =====================================================
