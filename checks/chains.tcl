@@ -215,7 +215,7 @@ if {[catch {
   foreach members $chains index [lmap entry $scan_inputs {lindex $entry 0}] {
     if {[llength $members] == 0} continue
     set last [[lindex $members end] getName]
-    if {[regexp {sync[^.]*\.stage(_\$|\[|$)} $last]} {
+    if {[regexp {sync[^.]*\.stage(_?\$|\[|$)} $last]} {
       incr sync_ends
       fail "chain $index ends on synchronizer stage $last"
     }

@@ -47,6 +47,11 @@ hierarchy -check -top $design
 chformal -remove
 synth -top $design -flatten -noabc
 opt -purge
+
+# Each flip-flop takes the name of the register bit that it holds, with its cell type as a suffix
+# (pe_array.row_second[6]$_DFF_P_), so that sign-off's comparison with the RTL pairs the registers by name.
+splitnets
+yosys rename -wire {t:$_*DFF*}
 autoname
 
 # FLOPS AND LOGIC

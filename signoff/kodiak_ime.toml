@@ -48,7 +48,7 @@ reason = "outside resets, each through a two-flop synchronizer of its own domain
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["cfg.request_$_SDFF_PN0__Q", "acknowledge_$_SDFFE_PN0P__Q", "cfg.overrun_sync_stage.d_$_SDFFE_PN0P__Q"]
+from = ["cfg.request$_SDFF_PN0_", "acknowledge$_SDFFE_PN0P_", "cfg.overrun_sync_stage.d$_SDFFE_PN0P_"]
 reason = "ring handshake: the ring segment's request into clk, the acknowledge back into ring_clk and the overrun flag into the status register, each through a two-flop synchronizer"
 
 [[crossing]]

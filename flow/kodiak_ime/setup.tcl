@@ -55,7 +55,7 @@ set threads 4
 # SCAN
 set scan_chains 16
 set scan_chain_balance 0.05
-set synchronizer_stage_pattern {*.stage_$*}
+set synchronizer_stage_pattern {*sync*.stage$_*}
 set scan_gate_cell AND2x2_ASAP7_75t_R
 
 # MACRO INSTANCES
