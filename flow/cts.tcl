@@ -15,7 +15,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink
 attach_macro_clocks $detached clk
 
 # Some leaves still reach far, such as the ring segment's leaf to its reset synchronizer (120 um of wire and
-# 105 ps of slew at the slow corner), so long clock wires are buffered again.
+# 105 ps of slew at the slow corner), so long clock wires are buffered again. A PE array leaf whose buffer
+# sat 40 um from two of its sinks read 61.6 ps of clock slew at the typical corner after routing (limit 60
+# ps), so no clock wire is left longer than 40 um.
 repair_clock_nets -max_wire_length $clock_max_wire
 
 # CLOCK GATE BALANCE

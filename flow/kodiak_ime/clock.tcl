@@ -3,7 +3,7 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_cluster_size 24
 set clock_cluster_diameter 30                ;# um, keeps a leaf net short enough for the clock slew limit
-set clock_max_wire 60                        ;# um, longest clock wire left unbuffered
+set clock_max_wire 40                        ;# um, longest clock wire left unbuffered
 set macro_clock_buffer BUFx8_ASAP7_75t_R
 set macro_clock_level 2                      ;# tree levels above the nearest ungated leaf
 set gate_delay_buffer BUFx4_ASAP7_75t_R

@@ -38,10 +38,6 @@ unset_case_analysis [get_ports scan_mode]
 repair_design
 set_case_analysis 0 [get_ports scan_mode]
 
-# CLOCK SLEW
-# This leaf reaches two sinks 40 um from its buffer, whose clock slew read 61.6 ps at the typical corner.
-replace_cell clkbuf_leaf_5_pe_array.active_clock BUFx12_ASAP7_75t_R
-
 # SETUP AND HOLD REPAIR
 # Repairs run on the extracted parasitics of the frozen database, while the nets that the edits make are
 # estimated. With no margin, a path that the repair left at +0.2 ps read -1.9 ps in sign-off, so setup is
