@@ -187,29 +187,32 @@ foreach net_name {VSS VDD} first [list [$core yMin] [expr {[$core yMin] + round(
 # SUPPLY PINS
 # The SoC grid lands on the M9 straps at its bumps, VDD and VSS each on a square grid of bump_pitch and the
 # two offset by half a pitch both ways. Each bump takes the straps of its net under its pad as pins, so the
-# drop analysis and integration see these feed points and no others.
+# drop analysis and integration see these feed points and no others. The pattern is centred on the die
+# north-south. East-west it is shifted, in steps of bump_step, to where the net with fewer pins has the
+# most; a pad of bump_size covers two straps of its net only near the middle of a pair's pitch, and the
+# strap pitch does not divide the bump pitch. Among equal shifts the one nearest the centre is taken.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set m9 [[ord::get_db_tech] findLayer M9]
 set bump_half [expr {round($bump_size * $dbu / 2)}]
 set pitch [expr {round($bump_pitch * $dbu)}]
-foreach net_name {VDD VSS} shift {0 1} {
-  set net [$block findNet $net_name]
-  set bterm [odb::dbBTerm_create $net $net_name]
-  $bterm setIoType INOUT
-  $bterm setSigType [$net getSigType]
-  $bterm setSpecial
+set half_pitch [expr {$pitch / 2}]
+proc m9_straps {net} {
   set straps {}
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
-      if {![$wire isVia] && [$wire getTechLayer] eq $m9} { lappend straps [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]] }
+      if {![$wire isVia] && [$wire getTechLayer] eq $::m9} { lappend straps [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]] }
     }
   }
-  set first [expr {round(($bump_offset + $shift * $bump_pitch / 2) * $dbu)}]
-  set pins 0
-  for {set x $first} {$x < [$die xMax]} {incr x $pitch} {
-    for {set y $first} {$y < [$die yMax]} {incr y $pitch} {
+  return $straps
+}
+# Pads of one net's bumps: each the part of a strap under a bump's pad that spans the strap's width.
+proc bump_pads {straps first_x first_y} {
+  global die pitch bump_half
+  set pads {}
+  for {set x $first_x} {$x < [$die xMax]} {incr x $pitch} {
+    for {set y $first_y} {$y < [$die yMax]} {incr y $pitch} {
       foreach strap $straps {
         lassign $strap left bottom right top
         set pad_left [expr {max($left, $x - $bump_half)}]
@@ -217,13 +220,47 @@ foreach net_name {VDD VSS} shift {0 1} {
         set pad_bottom [expr {max($bottom, $y - $bump_half)}]
         set pad_top [expr {min($top, $y + $bump_half)}]
         if {$pad_right - $pad_left < $right - $left || $pad_top <= $pad_bottom} continue
-        set pin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $pin $m9 $pad_left $pad_bottom $pad_right $pad_top
-        $pin setPlacementStatus FIRM
-        incr pins
+        lappend pads [list $pad_left $pad_bottom $pad_right $pad_top]
       }
     }
   }
-  if {$pins == 0} { error "no M9 strap of $net_name lies under a bump" }
-  puts "$net_name: $pins pins under bumps at $bump_pitch um pitch"
+  return $pads
+}
+set net_straps(VDD) [m9_straps [$block findNet VDD]]
+set net_straps(VSS) [m9_straps [$block findNet VSS]]
+proc centred_offset {length} {
+  global half_pitch
+  set rows [expr {int(($length - 1) / $half_pitch)}]
+  return [expr {($length - $rows * $half_pitch) / 2}]
+}
+set first_y [centred_offset [$die yMax]]
+set centre_x [centred_offset [$die xMax]]
+set step [expr {round($bump_step * $dbu)}]
+set best ""
+for {set first_x [expr {$centre_x % $step}]} {$first_x < $pitch} {incr first_x $step} {
+  set fewest [expr {min([llength [bump_pads $net_straps(VDD) $first_x $first_y]], \
+    [llength [bump_pads $net_straps(VSS) [expr {$first_x + $half_pitch}] [expr {$first_y + $half_pitch}]]])}]
+  set distance [expr {min(abs($first_x - $centre_x), abs($first_x + $pitch - $centre_x), abs($first_x - $pitch - $centre_x))}]
+  if {$best eq "" || $fewest > [lindex $best 0] || ($fewest == [lindex $best 0] && $distance < [lindex $best 1])} {
+    set best [list $fewest $distance $first_x]
+  }
+}
+set first_x [lindex $best 2]
+puts [format "bumps: first VDD bump at (%.3f, %.3f) um, first VSS bump at (%.3f, %.3f) um" \
+  [expr {double($first_x) / $dbu}] [expr {double($first_y) / $dbu}] \
+  [expr {double($first_x + $half_pitch) / $dbu}] [expr {double($first_y + $half_pitch) / $dbu}]]
+foreach net_name {VDD VSS} shift {0 1} {
+  set net [$block findNet $net_name]
+  set bterm [odb::dbBTerm_create $net $net_name]
+  $bterm setIoType INOUT
+  $bterm setSigType [$net getSigType]
+  $bterm setSpecial
+  set pads [bump_pads $net_straps($net_name) [expr {$first_x + $shift * $half_pitch}] [expr {$first_y + $shift * $half_pitch}]]
+  foreach pad $pads {
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $m9 {*}$pad
+    $pin setPlacementStatus FIRM
+  }
+  if {[llength $pads] == 0} { error "no M9 strap of $net_name lies under a bump" }
+  puts "$net_name: [llength $pads] pins under bumps at $bump_pitch um pitch"
 }

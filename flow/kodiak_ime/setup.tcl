@@ -27,16 +27,16 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
 # POWER GRID
-set strap_width 1.2
+set strap_width 1.8
 set strap_spacing 1.0
 set macro_strap_width 1.6
 set macro_strap_spacing 1.0
 set macro_strap_pitch 5.2
 set macro_strap_margin 0.7
 set macro_strap_masters {fakeram_256x64 fakeram_256x128}
-set bump_pitch 50.0
+set bump_pitch 40.0
 set bump_size 16.0
-set bump_offset 12.5
+set bump_step 0.1
 set macro_power_mw {fakeram_256x64 3.0 fakeram_256x128 5.0 fakeram_32x46 1.0}
 set logic_power_mw 40.0
 set ir_drop_limit 0.03
