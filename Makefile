@@ -57,8 +57,8 @@ cts: place
 
 # Hold in the test modes, each in a session of its own on the clock tree's database.
 hold_modes: cts
-	$(call stage,hold_shift,$(BUILD_DIR)/cts.odb flow/hold_mode.tcl $(DESIGN_DIR)/clock.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/hold_shift.odb,HOLD_MODE=shift HOLD_FROM=cts $(OPENROAD) flow/hold_mode.tcl)
-	$(call stage,hold_mbist,$(BUILD_DIR)/hold_shift.odb flow/hold_mode.tcl $(DESIGN_DIR)/clock.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/hold_mbist.odb,HOLD_MODE=mbist HOLD_FROM=hold_shift $(OPENROAD) flow/hold_mode.tcl)
+	$(call stage,hold_shift,$(BUILD_DIR)/cts.odb flow/hold_mode.tcl flow/scan_hold.tcl $(DESIGN_DIR)/clock.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/hold_shift.odb,HOLD_MODE=shift HOLD_FROM=cts $(OPENROAD) flow/hold_mode.tcl)
+	$(call stage,hold_mbist,$(BUILD_DIR)/hold_shift.odb flow/hold_mode.tcl flow/scan_hold.tcl $(DESIGN_DIR)/clock.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/hold_mbist.odb,HOLD_MODE=mbist HOLD_FROM=hold_shift $(OPENROAD) flow/hold_mode.tcl)
 
 route_global: hold_modes
 	$(call stage,route_global,$(BUILD_DIR)/hold_mbist.odb flow/route_global.tcl $(DESIGN_DIR)/clock.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/route_global.odb,$(OPENROAD) flow/route_global.tcl)
@@ -70,7 +70,7 @@ route: route_global
 # session of its own, then func, whose session routes every changed net again. Each session reads the
 # parasitics of the database it starts from, extracted in a session of its own that saves nothing, since
 # extraction rewrites the wires that the ECO router then works on.
-ECO_INPUTS := flow/eco.tcl flow/routed.tcl $(DESIGN_DIR)/eco.tcl $(DESIGN_DIR)/clock.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS)
+ECO_INPUTS := flow/eco.tcl flow/routed.tcl flow/scan_hold.tcl $(DESIGN_DIR)/eco.tcl $(DESIGN_DIR)/clock.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS)
 EXTRACT_INPUTS := flow/extract.tcl flow/routed.tcl $(SETUP) flow/common.tcl
 
 eco: route

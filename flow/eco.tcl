@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/routed.tcl
+source $::env(FLOW_DIR)/scan_hold.tcl
 set mode $::env(ECO_MODE)
 set stage [expr {$mode eq "func" ? "eco" : "eco_$mode"}]
 load_stage $::env(ECO_FROM) {slow fast}
@@ -54,6 +55,11 @@ if {$mode eq "func"} {
   source $::env(DESIGN_DIR)/eco.tcl
 } else {
   unset_dont_use [get_lib_cells $hold_buffers]
+  set estimate {
+    estimate_parasitics -placement
+    foreach corner {slow fast} { read_spef -corner $corner $build/$::env(ECO_FROM).spef }
+  }
+  puts "ECO: [repair_scan_hold $hold_margin [lindex $hold_buffers end] $estimate] delay cells at scan data pins"
   repair_timing -hold -hold_margin $hold_margin
   set_dont_use [get_lib_cells $hold_buffers]
 }

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(DESIGN_DIR)/clock.tcl
+source $::env(FLOW_DIR)/scan_hold.tcl
 set mode $::env(HOLD_MODE)
 load_stage $::env(HOLD_FROM) {slow fast}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -15,6 +16,7 @@ set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells $dont_use_cells]
 unset_dont_use [get_lib_cells $hold_buffers]
 estimate_parasitics -placement
+puts "scan hold: [repair_scan_hold $hold_margin [lindex $hold_buffers end]] delay cells at scan data pins"
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
