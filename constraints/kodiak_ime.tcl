@@ -18,7 +18,7 @@ proc matching_ports {pattern {direction ""}} {
 proc bist_select_inverse {} {
   set pins {}
   foreach cell [all_registers -cells] {
-    if {[string match *bist_sel_* [get_full_name $cell]]} {
+    if {[string match {*bist_sel$_*} [get_full_name $cell]]} {
       lappend pins [get_pins -of_objects $cell -filter "direction == output"]
     }
   }
