@@ -38,11 +38,13 @@ foreach inst [$block getInsts] {
 }
 set row_height 0.270
 set site_width 0.054
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {2 * $row_height * ceil(sqrt($core_area / $aspect_ratio) / (2 * $row_height))}]
-set core_width [expr {$site_width * ceil($aspect_ratio * $core_height / $site_width)}]
+# The outline was sized from the frozen RTL's netlist (see the specification's Floorplan) and is kept: a
+# netlist of the same RTL from a later synthesis may round up to another pair of rows, and the die area is a
+# locked goal. The utilization that this netlist gives in it is printed.
+lassign $core_outline core_width core_height
 set margin [expr {4 * $row_height}]
-puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" $cell_area $macro_area \
+  $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \

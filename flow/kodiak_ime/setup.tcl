@@ -13,6 +13,7 @@ set scan_flop_map {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R 
 # FLOORPLAN
 set utilization 0.52
 set aspect_ratio 1.6
+set core_outline {295.488 184.68}          ;# um, from 52% at 1.6:1 on the frozen RTL's netlist
 set macro_channel 7.0
 set results_channel 7.0
 set macro_halo 1.0
