@@ -181,12 +181,15 @@ to M7.
   stripes reach M9 by stacks over the macro.
 
 The SoC grid feeds the block at its bumps, which land on the M9 straps. VDD and VSS bumps
-each lie on a square grid of 50 um pitch, the VSS grid offset from the VDD grid by 25 um
-both ways, with the first VDD bump centred at (12.5, 12.5) um and the first VSS bump at
-(37.5, 37.5) um from the die origin. Each M9 strap of a net that lies under a 16 um pad of
-the same net is a pin of that net, 24 for VDD and 33 for VSS in the floorplan run. Our
-drop analysis feeds the grid at these pins and nowhere else, so the chip must land its
-bumps on this pattern.
+each lie on a square grid of 40 um pitch, the VSS grid offset from the VDD grid by 20 um
+both ways, with the first VDD bump centred at (16.524, 3.420) um and the first VSS bump at
+(36.524, 23.420) um from the die origin: eight columns and five rows of each. Each M9 strap
+of a net that lies wholly under a 16 um pad of the same net is a pin of that net, 65 for
+VDD and 65 for VSS in the floorplan stage of the closure run. Our drop analysis feeds the
+grid at these pins and nowhere else, so the chip must land its bumps on this pattern.
+The pattern is centred north-south and shifted east-west to where each net lands on the
+most straps (Kodiak-IME specification, Supply feed points). Until the closure run it was
+50 um per net from (12.5, 12.5) um.
 
 The static drop budget is 3% of the 0.63 V supply (18.9 mV) per rail for the chip and the
 block together, since the drop of the chip's grid down to the bumps and the block's drop
@@ -215,9 +218,11 @@ and the results link its neighbour on the east.
 * The two instances stand one above the other, each in its own pipe's row. The block has
   no pins on its south edge, so an engine's south edge can face the other's north edge
   across a channel that carries only the ring, test and clock wires to the northern pins.
-* Each instance is placed so that an SoC VDD bump lies at (12.5, 12.5) um from its
+* Each instance is placed so that an SoC VDD bump lies at (16.524, 3.420) um from its
   origin. Every bump then lands on its M9 straps exactly as in the block's own drop
-  analysis.
+  analysis. Stacked north-south, two instances whose origins differ by a multiple of
+  40 um in y (200 um: the die is 186.84 um tall, leaving a 13.16 um channel) and by a
+  multiple of 40 um in x both meet the SoC's bump grid.
 * The two ring segments are chained ring_so to ring_si, and the driver shifts one frame
   per segment (Kodiak-IME test modes, Register ring). Each engine brings its own 16
   scan_in and 16 scan_out ports.
@@ -228,7 +233,12 @@ and the results link its neighbour on the east.
 Macro estimates
 ---------------
 
-The kit's macro models carry no power, so the drop analysis uses these estimates.
+The requirements give these estimates of each macro's power. The kit's macro views carry
+a flat internal power of their own, 2.82 mW a macro at TT on the workload of the ECO run
+(65 mW for all 23). Sign-off adds the estimates to that figure (its [power] table), so its
+power and drop count 136 mW of macros on that run, with 21.5 mW of logic, 157.5 mW in all.
+The flow's own drop analysis at placement takes the larger of the estimate and the view's
+figure for each macro instead.
 
 ================  =====  ==========  ==========
 macro             count  each        total

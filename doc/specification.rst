@@ -567,6 +567,13 @@ sqrt(54,400 / 1.6) = 184.4 um, rounded up to a whole pair of rows (0.54 um) to 1
 and its width is 1.6 x 184.68 um, rounded up to the site (0.054 um), 295.49 um. With
 1.08 um of margin on every side the die is 297.65 x 186.84 um, 55,613 um2.
 
+The floorplan script keeps this outline rather than sizing the core from each synthesis.
+Synthesis now names each flip-flop for the register bit that it holds (splitnets and
+rename -wire ahead of the flop map, so that sign-off's comparison with the RTL pairs the
+registers by name). Its netlist of the same RTL gives 11,457 um2 of cells after the scan
+swap, 52.0% of this core, and sizing from it would have rounded up to another
+pair of rows and a die of 55,946 um2, over the locked area.
+
 * North edge: a row of ten 256x64 macros (the horizontal store and current half 0),
   flush with the core edge, in five facing pairs (MY and R0) around channels of about
   7 um that hold the collars and the address and data registers.
@@ -601,9 +608,11 @@ on M1 and M2, alternating VDD and VSS every 0.27 um. M8 also runs east-west, so 
 over the rows would lie over rails of both nets, and every stack from a rail of the other
 net up to M9 would pass through it. The grid is therefore built as follows:
 
-* M9 straps run north-south in VDD and VSS pairs, 1.2 um wide and 1.0 um apart, one pair
+* M9 straps run north-south in VDD and VSS pairs, 1.8 um wide and 1.0 um apart, one pair
   every 10.1 um, four pairs to a macro pair and its channel. One pair runs down the middle
-  of every macro channel.
+  of every macro channel. The deck allows M9 up to 2.0 um wide (M9.W.5); the straps were
+  1.2 um wide until sign-off's drop check on the routed layout read 3.61% (VDD) and
+  4.94% (VSS), see Supply feed points.
 * The rails reach M9 by stacks two cuts wide at 114 nm cut pitch where an M9 strap of their
   net crosses them, every 10.1 um along each rail.
 * Over the macro rows and the results macros, where there are no rails, M8 straps run
@@ -638,21 +647,40 @@ out), 28 ohm/um for a rail of M1 and M2 in parallel, and 17 ohm (V1 to V3), 12 o
 V5), 8 ohm (V6, V7) and 6 ohm (V8) per cut. The drop from a bump to the farthest cell is
 the sum of three parts:
 
-* Spread from the bump. Each net has a bump every 50 um in both directions, so a bump feeds
-  2,500 um2, 7.9 mA at the average density. Per net, M9 gives 0.35 x 10.1 / 1.2 = 2.9 ohm
+* Spread from the bump. Each net has a bump every 40 um in both directions, so a bump feeds
+  1,600 um2, 5.1 mA at the average density. Per net, M9 gives 0.35 x 10.1 / 1.8 = 2.0 ohm
   per square north-south, and M8 over the logic 0.35 x 1.08 / 0.144 = 2.6 ohm per square
-  east-west (1.1 over the macros), so we take one sheet of about 2.8 ohm per square. A
+  east-west (1.1 over the macros), so we take one sheet of about 2.3 ohm per square. A
   point feed of radius r0 on a sheet of R ohm per square, with feeds at pitch a, drops
   about I R / (2 pi) ln(a / r0). With r0 = 4 um (the straps under a 16 um pad) that is
-  7.9 mA x 2.8 / 6.3 x 2.5 = 8.8 mV.
+  5.1 mA x 2.3 / 6.3 x 2.3 = 4.3 mV.
 * The stack from M9 to a rail: seven cut layers of two cuts each, about 40 ohm, carrying
   the current of 10.1 um of one rail (0.54 um of height), 17 uA, so 0.7 mV.
 * The rail between two stacks: 1.7 uA/um over 10.1 um, fed at both ends, drops
   1.7 uA x 10.1^2 / 8 x 28 ohm/um = 0.6 mV.
 
-Over the logic the sum is about 10 mV, or 1.6% of 0.63 V. The macro rows are worse. A store
+Over the logic the sum is about 6 mV, or 0.9% of 0.63 V. The macro rows are worse. A store
 macro draws 4.8 mA, and its M8 stops at its edges, so its current runs along the one or
 two M9 straps that cross it, 4.8 mA x 0.3 ohm/um x 22.5 um = 32 mV to the logic's M8. That
 misses the 3% limit (18.9 mV), and the grid over the macro rows is open (design review
 DR-16). The figure that counts is sign-off's drop check on the routed layout, fed at the
 M9 pins under the bumps.
+
+Supply feed points
+~~~~~~~~~~~~~~~~~~
+
+The SoC grid lands on the block's M9 straps at its bumps, 16 um pads on a square grid of
+40 um per net, the VSS grid offset from the VDD grid by 20 um both ways. Each strap of a net
+that lies wholly under a pad of that net is a pin of the net, and the drop analyses feed
+the grid at these pins alone. The pattern is centred on the die north-south. East-west the
+floorplan script shifts it in 0.1 um steps to where the net with fewer pins has the most,
+since a pad covers two straps of its net only near the middle of a pair's pitch and the
+strap pitch (10.1 um) does not divide the bump pitch; among equal shifts it takes the one
+nearest the centre. The integration notes give the pattern that the floorplan run found.
+
+The pattern was 50 um per net with the first VDD bump at (12.5, 12.5) um until sign-off's
+drop check on the routed layout read 3.61% on VDD at the code store and 4.94% on VSS at
+hstore bank 0, 49 um north of the last VSS bump row. The same analysis on that layout, with
+sign-off's instance powers and the pins and straps changed in the database, read 3.32% and
+3.13% with 2.0 um straps and the 50 um pattern centred, and 2.06% and 2.92% with 1.8 um
+straps and this 40 um pattern, the code store then worst on VSS.
