@@ -131,7 +131,11 @@ proc route_eco {options} {
       if {[string match PIN/* $pin]} {
         set net [[$block findBTerm [string range $pin 4 end]] getNet]
       } else {
-        set net [[$block findITerm $pin] getNet]
+        # dbBlock findITerm misses names with escaped brackets, so the instance is found first.
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} { error "no instance for pin $pin in: $message" }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
       }
       puts "ECO: $pin has no access point, the wires of [$net getName] are removed"
       set wire [$net getWire]
