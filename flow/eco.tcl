@@ -127,7 +127,8 @@ proc route_eco {options} {
     set pins [lsort -unique [regexp -all -inline -line {Pin \S+ does not have access point} $text]]
     if {$attempt > 3 || ![string match *DRT-1231* $text] || $pins eq {}} { error $message }
     foreach line $pins {
-      set pin [lindex $line 1]
+      # The name is taken as printed: a list index would drop the backslashes of escaped brackets.
+      regexp {^Pin (\S+) does not} $line -> pin
       if {[string match PIN/* $pin]} {
         set net [[$block findBTerm [string range $pin 4 end]] getNet]
       } else {
