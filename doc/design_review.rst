@@ -222,7 +222,11 @@ macro lost all its stacks.
        on one strap or two by its position. Only 18 VSS bumps fit, so a VSS bump feeds
        9.8 mA, not 7.9. The integration notes gave 22 VDD pins where the floorplan makes
        24.
-     - The integration notes give the pin counts of the floorplan run. Open. A trial at
+     - The integration notes give the pin counts of the floorplan run. Closure run: the
+       bumps now lie at 40 um per net, centred north-south and shifted east-west to
+       where the net with fewer pins has the most, and the M9 straps are 1.8 um wide, so
+       that each net has 65 pins (Kodiak-IME specification, Supply feed points). Before
+       that: a trial at
        an M9 pitch of a seventh of the bump pitch (7.143 um), each pair centred between a
        VDD and a VSS bump column, put every bump on two straps of its net (48 VDD and 36
        VSS pins) and read 11.0 mV (VDD) and 12.7 mV (VSS) at the worst store macro with

@@ -39,4 +39,9 @@ routed run             ECO, finish   -1.9    -2.3    +4.6   n/a       0    30,12
 routed run             sign-off      -1.9    -2.3    +4.0   n/a       0    30,120  6184f44  Routed run and first sign-off
 ECO run                ECO, finish   -1.5    -1.5    +4.2   n/a       0    30,132  f721ae7  ECO for port buffers, slew and setup margin
 ECO run                sign-off      -1.5    -1.5    +4.2   n/a       0    30,132  f721ae7  ECO for port buffers, slew and setup margin
+closure run            synthesis     n/a     n/a     n/a    n/a       n/a  27,012  8c47388  Closure run: register names, supply feed points, scan hold and clock wires
+closure run            placement     +1.1    0       +32.9  n/a       n/a  29,370  8c47388  Closure run: register names, supply feed points, scan hold and clock wires
+closure run            clock tree    -11.3   -343    -17.6  n/a       n/a  30,085  8c47388  Closure run: register names, supply feed points, scan hold and clock wires
+closure run            global route  -8.7    -86     +5.0   0         n/a  30,124  8c47388  Closure run: register names, supply feed points, scan hold and clock wires
+closure run            detail route  -15.8   -122    +5.0   n/a       0    30,124  8c47388  Closure run: register names, supply feed points, scan hold and clock wires
 =====================  ============  ======  ======  =====  ========  ===  ======  =======  =====================================================

@@ -6,17 +6,20 @@ the best vector and cost of the 33 inter partitions of 21 blocks. It is one flat
 `kodiak_ime`, in ASAP7 at 1.0 GHz, with 23 SRAM macros and 77,253 standard cells at
 synthesis. The RTL is frozen at commit a61c5bc. Its outline, derived in the specification
 (Floorplan) from 52% starting utilization at 1.6:1, is a die of 297.65 x 186.84 um
-(55,613 um2) around a core of 295.49 x 184.68 um.
+(55,613 um2) around a core of 295.49 x 184.68 um, which the floorplan keeps whatever a
+later synthesis of the same RTL gives.
 
-The design is not signed off. The routed run (run record "Routed run and first sign-off",
-flow files of commit 6184f44) took it through detailed routing with no router marker, the
-ECO stage and the GDS, and a second ECO round on that routed database (run record "ECO
-for port buffers, slew and setup margin", commit f721ae7) brought the whole sign-off run
-to SIGNOFF FAIL with 23 checks passed, one failed only for a stale pending row, and four
-open: the static drop at the north store row's macros, setup by 1.5 ps on one endpoint,
-clock slew on five pins of one leaf, and the rtl check, which finds no partner for
-9,043 RTL registers, whose names synthesis does not keep. They are listed below and in
-signoff/pending.
+The design is not signed off. The ECO run (run record "ECO for port buffers, slew and
+setup margin", commit f721ae7, on the routed database of the run of record "Routed run and
+first sign-off", commit 6184f44) is the last whole sign-off run: SIGNOFF FAIL with 23
+checks passed and four open, the static drop at the north store row's macros, setup by
+1.5 ps on one endpoint, clock slew on five pins of one leaf, and the rtl check, which found
+no partner for 9,043 RTL registers whose names synthesis did not keep. The closure run
+(run record "Closure run: register names, supply feed points, scan hold and clock
+wires", flow files of commit 8c47388 and later) changes synthesis, the grid and its feed
+points, test-mode hold repair and the clock tree for those four items, and has been taken
+through detailed routing with no router marker; its ECO stage, GDS and sign-off are not
+done yet. The open items are listed below and in signoff/pending.
 
 ![Routed layout, metals M2 to M9](runs/layout_small.png)
 
@@ -94,7 +97,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME` (default /opt/orfs/flow).
 `make synth`, `make floorplan`, `make global_place`, `make place`, `make cts`,
 `make hold_modes`, `make route_global`, `make route`, `make eco`, `make finish` and
 `make views` build under build/kodiak_ime/, in that order. hold_modes repairs hold in the
-shift and mbist modes, each read alone after the clock tree. The ECO stage repairs the
+shift and mbist modes, each read alone after the clock tree; a scan data pin that misses
+hold gets a delay cell of its own first (flow/scan_hold.tcl), so that the test modes put no
+delay on func's paths. The ECO stage repairs the
 routed database in three sessions (hold in shift, hold in mbist, then port buffers, slew,
 setup and hold in func, which routes every changed net again), each on the parasitics of
 its starting database, extracted by a session of its own that saves nothing. A stage is
@@ -104,19 +109,23 @@ draws the routed layout picture from the final GDS.
 
 ## Open items
 
-- Static drop: VDD 3.61% and VSS 4.94% against 3%, at the macros of the north store row
-  (seq.code_store and hstore bank 0) and in the channels between them, which only the M8
-  buses feed. The grid needs more M8 and M9 towards those macros, which changes the
-  floorplan and needs a whole run.
-- Setup -1.5 ps at SS in func and mbist on one endpoint (pe_array.row_second to
-  pe_array.pair), after two ECO rounds; the second repaired with 5 ps of margin, which the
-  routed wires of the touched nets gave back.
-- Clock slew 71.3 ps at TT on five pins of one pe_array.active leaf. Enlarging its buffer
-  in the ECO had the leaf net routed again, and longer (61.6 ps on two pins before).
-- The rtl check, run alone (it needs 28 GB for Yosys and 22 GB for the command), finds
-  9,043 RTL and 3,936 netlist registers without a partner, because synthesis does not keep
-  the flip-flops' names, and with them unmatched it reports 2 outputs, 1,219 next states
-  and 1,809 macro inputs as different. equiv and gatesim pass on the same netlist.
+- Static drop: VDD 3.61% and VSS 4.94% against 3% in the ECO run, at seq.code_store and
+  hstore bank 0. The closure run's grid (M9 straps 1.8 um wide, bumps at 40 um per net,
+  centred north-south and shifted east-west to 65 pins a net) read VDD 2.06% and VSS
+  2.92% in sign-off's analysis repeated on the ECO run's database with its instance
+  powers; sign-off has not judged it on the closure run yet.
+- Setup -1.5 ps at SS in func and mbist on one endpoint in the ECO run, after two ECO
+  attempts (no margin, then 5 ps of margin). The closure run is the third: the test-mode
+  sessions no longer put hold delay on func's paths at the scan data pins.
+- Clock slew 71.3 ps at TT on five pins of one pe_array.active leaf in the ECO run. The
+  closure run buffers every clock wire over 40 um at the tree stage instead of resizing the
+  leaf in the ECO.
+- The rtl check found 9,043 RTL and 3,936 netlist registers without a partner in the ECO
+  run, because synthesis did not keep the flip-flops' names. The closure run's synthesis
+  names all 13,959 flip-flops for their register bits; the check needs the machine alone
+  (Yosys 28 GB and the command 22 GB) and has not run on that netlist yet.
+- Clock insertion at the port registers (584 to 599 ps in the ECO run) is read down to its
+  parts in the closure run's record; nothing is cut yet.
 - The views' slow model differs from flat timing by more than 5 ps at ring_so and
   scan_in (views_readback in signoff/pending).
 - The testbench's known gaps and the mutants that no port can show are listed in
