@@ -127,9 +127,28 @@ resized, 53 of them to a faster flavour, 27 buffers).
 Status
 ------
 
-The func ECO session's detailed route stopped once with DRT-1231 on the SI pin of
-result_store.gen_hold[12].result_q[14], after the second of its iterations (2,286 and 341
-markers); the recovery removed that net's wires and started the route again. Until the
-ECO stage, the GDS and ``make signoff SIGNOFF_ARGS=--record`` have run on this database,
+The func ECO session's detailed route stopped with DRT-1231 on the SI pin of
+result_store.gen_hold[12].result_q[14] after two iterations (2,286 and 341 markers). The
+recovery removed that net's wires and routed again in the same session, and the route then
+went 2,596 / 648 / 595 / 315 and stayed at 307 markers to its 64th iteration (31 min 28 s,
+peak 41.3 GB), so the stage stopped with ``307 routing violations remain``
+(build/kodiak_ime/eco.drc):
+
+======================  =====
+marker                  count
+======================  =====
+Metal Spacing           242
+Short                   31
+Lef58EolKeepOut         28
+Lef58SpacingEndOfLine   4
+Lef58CutSpacingTable    2
+======================  =====
+
+They lie on M2 (194) and M1 (78) with a few above, and 222 of them pair a signal net with
+VDD or VSS: repair buffers' nets (187 net names), the tree builder's delay and clock nets
+(56 delaynet, 74 clknet) and logic nets. In the first attempt, before the stop, the same
+session had reached 341 markers. The cause is not found: the retry in the session that the
+router had stopped in is the first suspect, since the route stage and every earlier ECO
+route of this block ended at 0. No GDS, views or sign-off were made from this database, so
 the sign-off figures of record stay those of the ECO run (runs/signoff.csv), and the
-pending rows carry both.
+pending rows carry both runs' figures.

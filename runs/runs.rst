@@ -44,4 +44,5 @@ closure run            placement     +1.1    0       +32.9  n/a       n/a  29,37
 closure run            clock tree    -11.3   -343    -17.6  n/a       n/a  30,085  8c47388  Closure run: register names, supply feed points, scan hold and clock wires
 closure run            global route  -8.7    -86     +5.0   0         n/a  30,124  8c47388  Closure run: register names, supply feed points, scan hold and clock wires
 closure run            detail route  -15.8   -122    +5.0   n/a       0    30,124  8c47388  Closure run: register names, supply feed points, scan hold and clock wires
+closure run            ECO           n/a     n/a     n/a    n/a       307  n/a     a0ec90a  Closure run: register names, supply feed points, scan hold and clock wires
 =====================  ============  ======  ======  =====  ========  ===  ======  =======  =====================================================

@@ -18,8 +18,9 @@ no partner for 9,043 RTL registers whose names synthesis did not keep. The closu
 (run record "Closure run: register names, supply feed points, scan hold and clock
 wires", flow files of commit 8c47388 and later) changes synthesis, the grid and its feed
 points, test-mode hold repair and the clock tree for those four items, and has been taken
-through detailed routing with no router marker; its ECO stage, GDS and sign-off are not
-done yet. The open items are listed below and in signoff/pending.
+through detailed routing with no router marker. Its ECO stage ended with 307 router
+markers after the router stopped once on a pin without access point and was started
+again, so it has no GDS and no sign-off yet. The open items are listed below and in signoff/pending.
 
 ![Routed layout, metals M2 to M9](runs/layout_small.png)
 
@@ -109,6 +110,10 @@ draws the routed layout picture from the final GDS.
 
 ## Open items
 
+- The ECO stage of the closure run ends with 307 router markers (M1 and M2 spacing and
+  shorts against the supply rails, at repair and clock nets) after its router stopped once
+  with DRT-1231 and was started again in the same session, so `make finish` on the
+  current flow files stops there (closure run record, Status).
 - Static drop: VDD 3.61% and VSS 4.94% against 3% in the ECO run, at seq.code_store and
   hstore bank 0. The closure run's grid (M9 straps 1.8 um wide, bumps at 40 um per net,
   centred north-south and shifted east-west to 65 pins a net) read VDD 2.06% and VSS
