@@ -62,8 +62,9 @@ lock,design,bench,coverage,mutants` beside the flow through global placement. Th
 global placement stage fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply pin. CI then runs `signoff run --early`
 and flow/check_floorplan.tcl on a legalized copy of that database. From a clean clone of
-commit 6184f44 with an empty HOME it took 1,004 s (16 minutes 44 s), within the 20 minutes
-aimed at, with the flow running on 4 threads beside it. Synthesis took 274 s, the floorplan
+commit 8ddbd93 with an empty HOME it passed in 938 s (15 minutes 38 s), within the 20
+minutes aimed at; from 6184f44 it took 1,004 s, with the flow running on 4 threads beside
+it. Synthesis took 274 s, the floorplan
 113 s, global placement on 8 threads 421 s, and the mutants 852 s beside them. The earlier
 rehearsal at fb2f30d took 32 minutes on a slower machine.
 
