@@ -61,7 +61,7 @@ Causes and fixes
 Clock insertion delay
 ---------------------
 
-The issue of 584 to 599 ps of insertion at the port registers was read, not changed, in
+The 584 to 599 ps of insertion at the port registers of the ECO run were read, not changed, in
 this run. On the clock tree stage's database (slow corner, wires estimated from
 placement, func mode) the clock path to hs_wr_data[0], a ref_* port register, is:
 
