@@ -67,7 +67,8 @@ route: route_global
 	$(call stage,route,$(BUILD_DIR)/route_global.odb flow/route.tcl flow/routed.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/route.odb,$(OPENROAD) flow/route.tcl)
 
 # The ECO stage repairs the routed database on its extracted wires, hold in shift and mbist first, each in a
-# session of its own, then func, whose session routes every changed net again. Each session reads the
+# session of its own, then func. Every changed net is then routed again in route sessions of their own
+# (flow/eco_route.sh), a new one after each stop of the router on DRT-1231. Each repair session reads the
 # parasitics of the database it starts from, extracted in a session of its own that saves nothing, since
 # extraction rewrites the wires that the ECO router then works on.
 ECO_INPUTS := flow/eco.tcl flow/routed.tcl flow/scan_hold.tcl $(DESIGN_DIR)/eco.tcl $(DESIGN_DIR)/clock.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS)
@@ -79,7 +80,8 @@ eco: route
 	$(call stage,extract_eco_shift,$(BUILD_DIR)/eco_shift.odb $(EXTRACT_INPUTS),$(BUILD_DIR)/eco_shift.spef,EXTRACT_FROM=eco_shift $(OPENROAD) flow/extract.tcl)
 	$(call stage,eco_mbist,$(BUILD_DIR)/eco_shift.odb $(BUILD_DIR)/eco_shift.spef $(ECO_INPUTS),$(BUILD_DIR)/eco_mbist.odb,ECO_MODE=mbist ECO_FROM=eco_shift $(OPENROAD) flow/eco.tcl)
 	$(call stage,extract_eco_mbist,$(BUILD_DIR)/eco_mbist.odb $(EXTRACT_INPUTS),$(BUILD_DIR)/eco_mbist.spef,EXTRACT_FROM=eco_mbist $(OPENROAD) flow/extract.tcl)
-	$(call stage,eco,$(BUILD_DIR)/eco_mbist.odb $(BUILD_DIR)/eco_mbist.spef $(ECO_INPUTS),$(BUILD_DIR)/eco.odb,ECO_MODE=func ECO_FROM=eco_mbist $(OPENROAD) flow/eco.tcl)
+	$(call stage,eco_edit,$(BUILD_DIR)/eco_mbist.odb $(BUILD_DIR)/eco_mbist.spef $(ECO_INPUTS),$(BUILD_DIR)/eco_edit.odb,ECO_MODE=func ECO_FROM=eco_mbist $(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,$(BUILD_DIR)/eco_edit.odb flow/eco_route.tcl flow/eco_route.sh flow/routed.tcl $(DESIGN_DIR)/clock.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/eco.odb,sh flow/eco_route.sh $(OPENROAD))
 
 finish: eco
 	$(call stage,finish,$(BUILD_DIR)/eco.odb flow/finish.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/final.odb,$(OPENROAD) flow/finish.tcl)

@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/routed.tcl
 source $::env(FLOW_DIR)/scan_hold.tcl
 set mode $::env(ECO_MODE)
-set stage [expr {$mode eq "func" ? "eco" : "eco_$mode"}]
+set stage [expr {$mode eq "func" ? "eco_edit" : "eco_$mode"}]
 load_stage $::env(ECO_FROM) {slow fast}
 source $::env(DESIGN_DIR)/clock.tcl
 
@@ -14,8 +14,8 @@ report_parasitic_annotation
 
 # MODE
 # Each test mode is repaired for hold in a session of its own ahead of func, since two modes in one session
-# crash the timer. Their sessions leave the changed nets unrouted, and the func session routes them with
-# its own.
+# crash the timer. Every session leaves the nets that it changed unrouted, and the route sessions after
+# func (eco_route.tcl) route them all.
 set ::clock_tree_built 1
 if {$mode eq "func"} {
   read_constraints func
@@ -93,84 +93,6 @@ foreach net [$block getNets] {
 }
 puts "ECO: $changed nets to route again"
 global_route -end_incremental
-if {$mode ne "func"} {
-  report_stage $stage
-  puts "ECO: [plain_names] instances and nets renamed for the SPEF reader"
-  save_stage $stage
-  exit
-}
-
-# Nets left without wires by the test-mode sessions are routed here too.
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr changed }
-}
-
-# ROUTING
-set_thread_count $::env(ROUTE_THREADS)
-set route_options [list -output_drc $build/eco.drc -droute_end_iter 64 -verbose 1]
-
-# On a routed block the router can stop with DRT-1231 (a pin without an access point) on a net that the
-# edits did not touch. The wires of each net so named are removed and the route starts again, at most
-# three times; any other error, or a fourth stop, ends the stage.
-proc route_eco {options} {
-  global block
-  set log $::env(BUILD_DIR)/logs/eco.log
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route {*}$options} message]} return
-    set text $message
-    if {[file exists $log]} {
-      set handle [open $log]
-      append text "\n" [read $handle]
-      close $handle
-    }
-    set pins [lsort -unique [regexp -all -inline -line {Pin \S+ does not have access point} $text]]
-    if {$attempt > 3 || ![string match *DRT-1231* $text] || $pins eq {}} { error $message }
-    foreach line $pins {
-      # The name is taken as printed: a list index would drop the backslashes of escaped brackets.
-      regexp {^Pin (\S+) does not} $line -> pin
-      if {[string match PIN/* $pin]} {
-        set net [[$block findBTerm [string range $pin 4 end]] getNet]
-      } else {
-        # dbBlock findITerm misses names with escaped brackets, so the instance is found first.
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} { error "no instance for pin $pin in: $message" }
-        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-      }
-      puts "ECO: $pin has no access point, the wires of [$net getName] are removed"
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-  }
-}
-route_eco $route_options
-set violations [drt::detailed_route_num_drvs]
-
-# Rerouted long nets can break the antenna rules again.
-for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas -ratio_margin 10
-  route_eco $route_options
-  set violations [drt::detailed_route_num_drvs]
-}
-set antennas [check_antennas -report_file $build/eco.antennas]
-
-# DECAP AND FILL
-# As in the route stage, after the router (routed.tcl).
-place_fill
-
-check_placement -verbose
-
-estimate_parasitics -global_routing
-report_stage eco
+report_stage $stage
 puts "ECO: [plain_names] instances and nets renamed for the SPEF reader"
-set handle [open $build/eco.figures a]
-puts $handle "eco_nets_rerouted $changed"
-puts $handle "router_violations $violations"
-puts $handle "antenna_violations $antennas"
-close $handle
-save_stage eco
-
-if {![design_is_routed]} { error "the design has unrouted nets" }
-if {$violations > 0} { error "$violations routing violations remain, see $build/eco.drc" }
-if {$antennas > 0} { error "$antennas nets break the antenna rules, see $build/eco.antennas" }
+save_stage $stage
