@@ -35,7 +35,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan global_place place cts hold_modes route_global route finish views eco pictures check_floorplan ci signoff clean
+.PHONY: synth floorplan global_place place cts hold_modes route_global route finish views eco eco2 pictures check_floorplan ci signoff clean
 
 synth:
 	$(call stage,synth,$(RTL_FILES) flow/synth.tcl flow/clock_gate_map.v flow/clock_mux_map.v $(SETUP),$(BUILD_DIR)/synth.v,$(YOSYS) flow/synth.tcl)
@@ -83,8 +83,19 @@ eco: route
 	$(call stage,eco_edit,$(BUILD_DIR)/eco_mbist.odb $(BUILD_DIR)/eco_mbist.spef $(ECO_INPUTS),$(BUILD_DIR)/eco_edit.odb,ECO_MODE=func ECO_FROM=eco_mbist $(OPENROAD) flow/eco.tcl)
 	$(call stage,eco,$(BUILD_DIR)/eco_edit.odb flow/eco_route.tcl flow/eco_route.sh flow/routed.tcl $(DESIGN_DIR)/clock.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/eco.odb,sh flow/eco_route.sh $(OPENROAD))
 
-finish: eco
-	$(call stage,finish,$(BUILD_DIR)/eco.odb flow/finish.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/final.odb,$(OPENROAD) flow/finish.tcl)
+# A second func round repairs the routed ECO database on its own extracted wires, which move the paths
+# that the first round repaired on estimates: the ECO run's first round had repaired setup to +5.4 ps and
+# read -10.6 ps once routed and extracted. It runs the same scripts in a folder of its own, eco2/, so that
+# the first round's databases and stamps stay as they are.
+ECO2_DIR := $(BUILD_DIR)/eco2
+eco2: eco
+	$(call stage,extract_eco,$(BUILD_DIR)/eco.odb $(EXTRACT_INPUTS),$(BUILD_DIR)/eco.spef,EXTRACT_FROM=eco $(OPENROAD) flow/extract.tcl)
+	@mkdir -p $(ECO2_DIR)/logs && ln -sfn ../../logs/eco2.log $(ECO2_DIR)/logs/eco.log
+	$(call stage,eco2_edit,$(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.spef $(ECO_INPUTS),$(ECO2_DIR)/eco_edit.odb,BUILD_DIR=$(ECO2_DIR) ECO_MODE=func ECO_FROM=../eco $(OPENROAD) flow/eco.tcl)
+	$(call stage,eco2,$(ECO2_DIR)/eco_edit.odb flow/eco_route.tcl flow/eco_route.sh flow/routed.tcl $(DESIGN_DIR)/clock.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(ECO2_DIR)/eco.odb,BUILD_DIR=$(ECO2_DIR) sh flow/eco_route.sh $(OPENROAD))
+
+finish: eco2
+	$(call stage,finish,$(ECO2_DIR)/eco.odb flow/finish.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/final.odb,$(OPENROAD) flow/finish.tcl)
 	$(call stage,final_func,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef flow/finish_mode.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/final_func.figures,FINISH_MODE=func $(OPENROAD) flow/finish_mode.tcl)
 	$(call stage,final_shift,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef flow/finish_mode.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/final_shift.figures,FINISH_MODE=shift $(OPENROAD) flow/finish_mode.tcl)
 	$(call stage,final_mbist,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef flow/finish_mode.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/final_mbist.figures,FINISH_MODE=mbist $(OPENROAD) flow/finish_mode.tcl)
