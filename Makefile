@@ -35,7 +35,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan global_place place cts hold_modes route_global route finish views eco eco2 pictures check_floorplan ci signoff clean
+.PHONY: synth floorplan global_place place cts hold_modes route_global route finish views eco eco2 eco3 pictures check_floorplan ci signoff clean
 
 synth:
 	$(call stage,synth,$(RTL_FILES) flow/synth.tcl flow/clock_gate_map.v flow/clock_mux_map.v $(SETUP),$(BUILD_DIR)/synth.v,$(YOSYS) flow/synth.tcl)
@@ -94,8 +94,17 @@ eco2: eco
 	$(call stage,eco2_edit,$(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.spef $(ECO_INPUTS),$(ECO2_DIR)/eco_edit.odb,BUILD_DIR=$(ECO2_DIR) ECO_MODE=func ECO_FROM=../eco $(OPENROAD) flow/eco.tcl)
 	$(call stage,eco2,$(ECO2_DIR)/eco_edit.odb flow/eco_route.tcl flow/eco_route.sh flow/routed.tcl $(DESIGN_DIR)/clock.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(ECO2_DIR)/eco.odb,BUILD_DIR=$(ECO2_DIR) sh flow/eco_route.sh $(OPENROAD))
 
-finish: eco2
-	$(call stage,finish,$(ECO2_DIR)/eco.odb flow/finish.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/final.odb,$(OPENROAD) flow/finish.tcl)
+# A third round, as the second but resizing only, on the second round's routed database: the second
+# round's +5.0 ps read -7.2 ps on 3 endpoints once routed and extracted.
+ECO3_DIR := $(BUILD_DIR)/eco3
+eco3: eco2
+	$(call stage,extract_eco2,$(ECO2_DIR)/eco.odb $(EXTRACT_INPUTS),$(ECO2_DIR)/eco.spef,EXTRACT_FROM=eco2/eco $(OPENROAD) flow/extract.tcl)
+	@mkdir -p $(ECO3_DIR)/logs && ln -sfn ../../logs/eco3.log $(ECO3_DIR)/logs/eco.log
+	$(call stage,eco3_edit,$(ECO2_DIR)/eco.odb $(ECO2_DIR)/eco.spef $(ECO_INPUTS),$(ECO3_DIR)/eco_edit.odb,BUILD_DIR=$(ECO3_DIR) ECO_MODE=func ECO_FROM=../eco2/eco ECO_SIZING_ONLY=1 $(OPENROAD) flow/eco.tcl)
+	$(call stage,eco3,$(ECO3_DIR)/eco_edit.odb flow/eco_route.tcl flow/eco_route.sh flow/routed.tcl $(DESIGN_DIR)/clock.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(ECO3_DIR)/eco.odb,BUILD_DIR=$(ECO3_DIR) sh flow/eco_route.sh $(OPENROAD))
+
+finish: eco3
+	$(call stage,finish,$(ECO3_DIR)/eco.odb flow/finish.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/final.odb,$(OPENROAD) flow/finish.tcl)
 	$(call stage,final_func,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef flow/finish_mode.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/final_func.figures,FINISH_MODE=func $(OPENROAD) flow/finish_mode.tcl)
 	$(call stage,final_shift,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef flow/finish_mode.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/final_shift.figures,FINISH_MODE=shift $(OPENROAD) flow/finish_mode.tcl)
 	$(call stage,final_mbist,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef flow/finish_mode.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/final_mbist.figures,FINISH_MODE=mbist $(OPENROAD) flow/finish_mode.tcl)
