@@ -407,6 +407,37 @@ if func_sdc is not None:
     boundary_propagate, propagated = propagation(port_sdc)
     print(f"readback boundary constraints: {len(port_sdc.splitlines())} port and clock commands, "
           + ", ".join(f"{count} {what}" for what, count in counts.items()))
+# An input bit whose model arcs are related to another clock than its input delay's crosses clocks inside
+# the block, where set_max_delay -ignore_clock_latency bounds the crossing; the model can't express that
+# bound either, so such bits are left out of both sides by name, as the resets are.
+def related_clocks(text):
+    related = {}
+    for match in re.finditer(r'pin\("([^"]+)"\)\s*\{(.*?)\n    \}', text, re.S):
+        found = set(re.findall(r'related_pin : "([^"]+)";', match[2]))
+        if found:
+            related[match[1]] = found
+    return related
+
+
+input_clocks = {}
+for line in commands(func_sdc or ""):
+    found = re.match(r"set_input_delay .*-clock \[get_clocks (?:\{([^}]+)\}|(\S+))\].*\[get_ports (?:\{([^}]+)\}|(\S+))\]$", line)
+    if found:
+        input_clocks.setdefault(found[3] or found[4], set()).add(found[1] or found[2])
+slow_model = views / f"{DESIGN}_slow.lib"
+model_related = related_clocks(slow_model.read_text()) if slow_model.name in available else {}
+crossing = sorted(port for port, clocks in input_clocks.items()
+                  if ports.get(port) == "input" and model_related.get(port, clocks) - clocks)
+timed_groups = {}
+for name, (direction, bits) in groups.items():
+    kept = [bit for bit in bits if bit not in crossing]
+    if kept:
+        timed_groups[name] = (direction, kept)
+if crossing:
+    for port in crossing:
+        print(f"readback boundary constraints: leaves out {port}, whose input delay is on "
+              f"{', '.join(sorted(input_clocks[port]))} and whose model arcs are on "
+              f"{', '.join(sorted(model_related[port]))}, because {RESET_REASON}")
 outputs = sorted(name for name, (direction, bits) in groups.items() if direction == "output")
 excluded = {"setup": (EXCLUDED_SETUP, RESET_REASON), "hold": (outputs, OUTPUT_HOLD_REASON)}
 for kind, (names, reason) in excluded.items():
@@ -446,7 +477,7 @@ for corner in PROCESSES:
             f"read_sdc {work / 'boundary_ports.sdc'}\n"
             f"{boundary_propagate}"
             "puts \"READBACK section timing\"\n"
-            + slack_queries(groups))
+            + slack_queries(timed_groups))
     values, sections, error = sta(f"model_{corner}", script, work)
     if error:
         report(check, "FAIL", f"sta failed, {error}")
@@ -481,7 +512,7 @@ for corner, delay, kind in (("slow", "max", "setup"), ("fast", "min", "hold")):
         f"read_sdc {work / 'boundary_flat.sdc'}\n"
         f"{boundary_propagate}"
         "puts \"READBACK section timing\"\n"
-        + slack_queries(groups))
+        + slack_queries(timed_groups))
     values, sections, error = sta(f"flat_{corner}", script, work)
     if error:
         report(check, "FAIL", f"sta failed, {error}")
@@ -491,7 +522,7 @@ for corner, delay, kind in (("slow", "max", "setup"), ("fast", "min", "hold")):
     unparsed = []
     flat_worst = model_worst = None
     worst_port = "none"
-    compared = sorted(name for name in groups if name not in excluded[kind][0])
+    compared = sorted(name for name in timed_groups if name not in excluded[kind][0])
     for name in compared:
         flat = (values.get(f"{delay}_{name}") or [""])[-1]
         modelled = (model_values[corner].get(f"{delay}_{name}") or [""])[-1]
