@@ -94,13 +94,13 @@ eco2: eco
 	$(call stage,eco2_edit,$(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.spef $(ECO_INPUTS),$(ECO2_DIR)/eco_edit.odb,BUILD_DIR=$(ECO2_DIR) ECO_MODE=func ECO_FROM=../eco $(OPENROAD) flow/eco.tcl)
 	$(call stage,eco2,$(ECO2_DIR)/eco_edit.odb flow/eco_route.tcl flow/eco_route.sh flow/routed.tcl $(DESIGN_DIR)/clock.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(ECO2_DIR)/eco.odb,BUILD_DIR=$(ECO2_DIR) sh flow/eco_route.sh $(OPENROAD))
 
-# A third round, as the second but resizing only, on the second round's routed database: the second
-# round's +5.0 ps read -7.2 ps on 3 endpoints once routed and extracted.
+# A third round on the second round's routed database, which swaps threshold voltages only and keeps the
+# swapped cells' wires: the second round's +5.0 ps read -7.2 ps on 3 endpoints once routed and extracted.
 ECO3_DIR := $(BUILD_DIR)/eco3
 eco3: eco2
 	$(call stage,extract_eco2,$(ECO2_DIR)/eco.odb $(EXTRACT_INPUTS),$(ECO2_DIR)/eco.spef,EXTRACT_FROM=eco2/eco $(OPENROAD) flow/extract.tcl)
 	@mkdir -p $(ECO3_DIR)/logs && ln -sfn ../../logs/eco3.log $(ECO3_DIR)/logs/eco.log
-	$(call stage,eco3_edit,$(ECO2_DIR)/eco.odb $(ECO2_DIR)/eco.spef $(ECO_INPUTS),$(ECO3_DIR)/eco_edit.odb,BUILD_DIR=$(ECO3_DIR) ECO_MODE=func ECO_FROM=../eco2/eco ECO_SIZING_ONLY=1 $(OPENROAD) flow/eco.tcl)
+	$(call stage,eco3_edit,$(ECO2_DIR)/eco.odb $(ECO2_DIR)/eco.spef $(ECO_INPUTS),$(ECO3_DIR)/eco_edit.odb,BUILD_DIR=$(ECO3_DIR) ECO_MODE=func ECO_FROM=../eco2/eco ECO_VT_ONLY=1 $(OPENROAD) flow/eco.tcl)
 	$(call stage,eco3,$(ECO3_DIR)/eco_edit.odb flow/eco_route.tcl flow/eco_route.sh flow/routed.tcl $(DESIGN_DIR)/clock.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(ECO3_DIR)/eco.odb,BUILD_DIR=$(ECO3_DIR) sh flow/eco_route.sh $(OPENROAD))
 
 finish: eco3

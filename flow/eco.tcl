@@ -29,11 +29,17 @@ if {![grt::have_routes]} { error "$build/$::env(ECO_FROM).odb has no global rout
 report_stage ${stage}_start
 
 # A net's pins with their cells' masters and places. A net whose list changes in the edits is routed again.
+# With ECO_VT_ONLY a cell swapped to another threshold voltage counts as unchanged: the flavours' LEF
+# differ only in the implant layers, so its wires still reach its pins.
+proc footprint {master} {
+  if {![info exists ::env(ECO_VT_ONLY)]} { return $master }
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {}
+}
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [footprint [[$inst getMaster] getName]] \
       [$inst getLocation] [$inst getOrient]]
   }
   return [lsort $pins]
@@ -70,7 +76,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
-  if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  if {[footprint [dict get $masters $name]] ne [footprint [[$inst getMaster] getName]]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }

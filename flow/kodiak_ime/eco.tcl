@@ -44,10 +44,12 @@ set_case_analysis 0 [get_ports scan_mode]
 # repaired with 5 ps to spare. Buffer removal is left out, since merging a net that the edits above made
 # stops the incremental global router (GRT-0013). The hold buffers are freed for hold repair alone, as in
 # the clock tree stage.
-# A later round starts from global routes rebuilt from saved guides, from which the buffering moves could
-# not rebuild every net (RSZ-0074 in the third round), so ECO_SIZING_ONLY leaves them out.
+# The last round only swaps threshold voltages. Its cells keep their places and wires, so the extracted
+# parasitics that the repair reads stay true once routed; resized and buffered cells moved and lost up to
+# 16 ps to their new wires in earlier rounds. The buffering moves also stopped there on RSZ-0074 over
+# global routes rebuilt from saved guides.
 set setup_moves {}
-if {[info exists ::env(ECO_SIZING_ONLY)]} { set setup_moves {-skip_buffering -skip_gate_cloning} }
+if {[info exists ::env(ECO_VT_ONLY)]} { set setup_moves {-sequence vt_swap} }
 repair_timing -setup -setup_margin 5.0 -skip_buffer_removal {*}$setup_moves
 unset_dont_use [get_lib_cells $hold_buffers]
 repair_timing -hold -hold_margin $hold_margin
