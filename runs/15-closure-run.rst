@@ -152,3 +152,6 @@ router had stopped in is the first suspect, since the route stage and every earl
 route of this block ended at 0. No GDS, views or sign-off were made from this database, so
 the sign-off figures of record stay those of the ECO run (runs/signoff.csv), and the
 pending rows carry both runs' figures.
+
+The ECO stage was then repeated on this run's routed database with the route in sessions of
+its own, and routed clean (run record "ECO route sessions and further func rounds").

@@ -45,4 +45,8 @@ closure run            clock tree    -11.3   -343    -17.6  n/a       n/a  30,08
 closure run            global route  -8.7    -86     +5.0   0         n/a  30,124  8c47388  Closure run: register names, supply feed points, scan hold and clock wires
 closure run            detail route  -15.8   -122    +5.0   n/a       0    30,124  8c47388  Closure run: register names, supply feed points, scan hold and clock wires
 closure run            ECO           n/a     n/a     n/a    n/a       307  n/a     a0ec90a  Closure run: register names, supply feed points, scan hold and clock wires
+ECO rounds             ECO 1         -10.6   -79.4   +4.3   n/a       0    30,162  f4f3713  ECO route sessions and further func rounds
+ECO rounds             ECO 2         -7.2    -14.6   +4.7   n/a       0    30,163  a0b83fc  ECO route sessions and further func rounds
+ECO rounds             ECO 3, sizes  -6.3    -10.7   +4.8   n/a       0    30,164  92c3c0c  ECO route sessions and further func rounds
+ECO rounds             ECO 3, Vt     +3.0    0       +4.8   n/a       0    30,164  c85797e  ECO route sessions and further func rounds
 =====================  ============  ======  ======  =====  ========  ===  ======  =======  =====================================================

@@ -1,0 +1,116 @@
+ECO route sessions and further func rounds
+==========================================
+
+The closure run (run record "Closure run: register names, supply feed points, scan hold
+and clock wires") reached detailed routing with no marker, but its func ECO route ended
+with 307 markers. This run repeats the ECO stage on the closure run's routed database
+(route.odb, unchanged) with the flow files of commit f4f3713, and adds two more func rounds
+(commits a0b83fc and later), each on the routed database of the round before.
+
+Router stop
+-----------
+
+The first route session stopped in its third iteration, as in the closure run, on a pin
+whose access point the pin-access step had found::
+
+    [INFO DRT-0199]   Number of violations = 341.
+    ...
+        Completing 80% with 307 violations.
+    [ERROR DRT-1231] Pin result_store.gen_hold\[12\].result_q\[14\]$_DFF_P_/SI does not have access point
+
+In the closure run the recovery removed that net's wires and called the router again in the
+same session. That route began ``Completing 10% with 307 violations``, the stopped route's
+count, and ended at 307 after 64 iterations, 222 of them pairing a signal with VDD or VSS
+on M1 and M2. We read this as the stopped router's state left behind in the session. The
+func ECO session now saves its edits (eco_edit) and exits, and the route runs in sessions of
+its own (flow/eco_route.sh with flow/eco_route.tcl). A session that stops on DRT-1231
+removes the named nets' wires, saves eco_retry and exits with status 3, and the next session
+routes from that database, at most four sessions in all.
+
+=========================  ==========================  ==========================
+route                      closure run                 this run
+=========================  ==========================  ==========================
+first session              2,286 / 341, DRT-1231       2,286 / 341, DRT-1231
+retry                      same session                new session from eco_retry
+retry markers              2,596 / 648 / 595 / 315     2,289 / 341 / 288 / 7 / 0
+                           ... 307 at iteration 64
+ECO stage                  stopped, no database        3,287 s, 785 nets routed,
+                                                       0 markers, 0 antenna violations
+=========================  ==========================  ==========================
+
+Setup after routing
+-------------------
+
+The func session repaired setup from -73.4 ps (TNS -3,375 ps, 517 endpoints) to +5.4 ps on
+the extracted wires of its starting database with 5 ps of margin (72 cells resized, 53 of
+them to a faster flavour, 27 buffers). Once routed and extracted, the finish stage read
+-10.6 ps (TNS -79.4 ps). The worst path starts at load_op_valid, whose QN
+drives a shift-session hold buffer (hold27362, 112 ps) ahead of the func logic; the shift
+session's hold repair put it there for a D pin that shift mode times, since the SDFH cell's
+Liberty has an unconditional hold check on D beside the SE-conditioned ones.
+
+The rerouted nets are judged on placement estimates during the repair, and routing made
+them slower. Each further round repairs the routed database on its own extracted wires with
+the same scripts and margin, in a folder of its own (build/kodiak_ime/eco2, eco3), so that
+only the nets that the round changes are estimated:
+
+=================  ============  ============  ============  =============================
+round              start         repaired to   routed        changes
+=================  ============  ============  ============  =============================
+1 (eco)            -73.4 ps      +5.4 ps       -10.6 ps      72 resized, 27 buffers,
+                                                             785 nets routed, 3,287 s
+2 (eco2)           -10.6 ps      +5.0 ps       -7.2 ps       19 resized, 14 hold buffers,
+                                                             68 nets routed, 1,473 s
+3 (eco3), sizing   -7.2 ps       +5.5 ps       -6.3 ps       7 resized (1 up, 6 flavour),
+                                                             4 hold buffers, 30 nets
+                                                             routed, 1,814 s
+3 (eco3), flavour  -7.2 ps       +5.5 ps       +3.0 ps       29 flavour swaps, 4 hold
+                                                             buffers, 91 nets routed,
+                                                             1,805 s
+=================  ============  ============  ============  =============================
+
+Start and repair figures are the ECO session's own (slow corner, func, extracted wires of
+the starting database). Routed figures are the finish stage's func report on the final
+database's SPEF (build/kodiak_ime/final_func.figures). After round 2 three endpoints
+failed: pe_array.pair[69] and pair[62] (-7.2 and -5.7 ps) from pe_array.row_second[1],
+whose QN drives a chain of placement buffers to the row's PEs, and
+pe_array.gen_left[6].column_q[33] (-1.7 ps).
+Hold stayed met in every mode at the flow's fast corner (+4.7 ps after round 2).
+
+The third round first ran with every move, as the second, and stopped in the setup repair::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+    'pe_array.gen_right\[14\].row_q\[19\]$_DFF_P_/QN' and net '_004961_' at grid (92625, 110865):
+    found route to 4 pins, expected 5
+
+The buffering moves rebuild a net's tree from the global routes, which this session had
+restored from the guides saved with the second round's database. The round then ran with
+resizing only (commit 92c3c0c). Its router stopped once in the first iteration, on a pin of
+the scan enable's tree (``Pin hstore.gen_bank\[4\].bank.bist_fail$_SDFFE_PP0P_/SE does not
+have access point``), and the second session routed 314 / 128 / 128 / 0. It read -6.3 ps
+(TNS -10.7 ps) on 2 endpoints once routed: pe_array.pair[69] now through place20835, which
+the round had resized from BUFx10 (SLVT) to BUFx12f (LVT).
+
+Each round so far lost 11 to 16 ps between its repair and the routed result, at the cells
+that it resized or added. Their new wires are estimated from placement during the repair,
+and a resized cell that no longer fits among the locked cells moves to the nearest gap. A
+cell swapped to another threshold voltage keeps its footprint and pins (the LEF of the
+three flavours differs only in the implant layers), so the third round was run again with
+threshold-voltage swaps alone (``repair_timing -sequence vt_swap``), the swapped cells
+locked in place and their wires kept (ECO_VT_ONLY in flow/eco.tcl and
+flow/kodiak_ime/eco.tcl). The round swapped 29 cells to a faster flavour and inserted 4 hold
+buffers. The session removed the wires of the 8 nets of those buffers; the swaps
+themselves left 83 more nets without wires, so 91 nets were routed again, all of them at
+cells that had not moved. The router stopped on the same SE pin as before, and the second
+session routed 344 / 128 / 128 / 0. The finish stage then read +3.0 ps of setup in func and
+mbist at SS and +4.8 ps of hold, with no failing endpoint.
+
+=================  ===========  ===========  ===========
+finish stage       round 1      round 2      round 3
+=================  ===========  ===========  ===========
+setup, func (SS)   -10.6 ps     -7.2 ps      +3.0 ps
+TNS                -79.4 ps     -14.6 ps     0
+hold (FF)          +4.3 ps      +4.7 ps      +4.8 ps
+design area        30,161.7     30,163.4     30,163.8 um2
+router markers     0            0            0
+=================  ===========  ===========  ===========
