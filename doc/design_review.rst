@@ -243,9 +243,10 @@ macro lost all its stacks.
      - medium
      - The block claimed the whole 3% of drop, which the requirements share between the
        block and the chip.
-     - Open. The share is set in the integration notes once sign-off has measured the
-       block's drop.
-     - Sign-off ir check (first whole run).
+     - Open. Sign-off measured 2.05% (VDD) and 3.19% (VSS) on the ECO rounds run, which
+       leaves the chip 0.95% on VDD and nothing on VSS (Kodiak-IME integration notes, Power
+       grid). The share is agreed once the block's own drop is well below 3%.
+     - Sign-off ir check (run record "ECO route sessions and further func rounds").
    * - DR-21
      - medium
      - The flow's drop analysis read 1.83 V for one 3 mW macro with the macro's Liberty

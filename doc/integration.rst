@@ -85,21 +85,23 @@ Clock insertion delay
 ---------------------
 
 The chip's tree must allow for the block's insertion delay from the clk pin to the port
-registers. On the final database of the ECO run (run record "ECO for port buffers, slew
-and setup margin"; slow corner, extracted wires, ``checks/port_skew.tcl``) the late
+registers. On the final database of the ECO rounds run (run record "ECO route sessions
+and further func rounds"; slow corner, extracted wires, ``checks/port_skew.tcl``) the late
 arrival at each link's port registers was:
 
 =====  =========  ========  ========  ========  =======
 link   registers  min ps    max ps    mean ps   skew ps
 =====  =========  ========  ========  ========  =======
-ref    147        569.7     618.7     583.2     49.0
-cur    144        559.9     597.5     585.0     37.6
-res    110        602.4     644.3     611.0     41.9
-ring   119        243.1     296.0     246.1     52.9
+ref    147        580.1     626.6     602.5     46.6
+cur    144        580.1     626.1     600.8     46.1
+res    110        573.2     641.5     613.8     68.3
+ring   119        269.5     347.6     273.1     78.1
 =====  =========  ========  ========  ========  =======
 
-Sign-off, which counts skew over the port registers of each clock, read 48.0 ps for clk
-at SS against its 50 ps bar, and 2.8 ps for ring_clk.
+Sign-off, which counts skew over all 391 port registers of clk together, read 62.0 ps at
+SS (vstore.read_data[82] at 634.5 ps against a mean of 572.5 ps) against its 50 ps bar,
+47.5 ps at TT and 40.0 ps at FF, and 3.3 ps for ring_clk. The clk figure at SS is open
+(README, Open items).
 
 The ring registers sit on ring_clk in func and mbist, so their figure is the ring clock's
 own tree. checks/port_skew.tcl gives the figures on any database with a clock tree.
@@ -200,13 +202,19 @@ to ``place.figures`` (ir_drop_vdd_pct and ir_drop_vss_pct), where it reads 38.1 
 and 35.3 mV (VSS) at clock gates of the PE array that draw their whole clock net's power
 before the clock tree exists.
 
-The figure that counts is sign-off's on the routed layout, at the workload's power. In
-the routed run and again in the ECO run it read 25.3 mV (3.61%) on VDD at the code store and 34.5 mV (4.94%) on
-VSS at hstore bank 0, both macros of the north store row, with the percentages taken of
-the 0.7 V of the power corner (TT). The block alone is therefore over the whole budget,
-and no share is left for the chip's grid until the block's grid is strengthened over that
-row. Sign-off put the block's power at 157.5 mW at TT on the workload, against the
-estimate of 111 mW below.
+The figure that counts is sign-off's on the routed layout, at the workload's power, with
+the percentages taken of the 0.7 V of the power corner (TT). In the ECO rounds run it read
+14.4 mV (2.05%) on VDD at cur_store bank 1 and 22.3 mV (3.19%) on VSS at vstore bank 0 on
+the die's west edge, where the nearest VSS bump column lies 27 um east. In the ECO run,
+with 50 um per net from (12.5, 12.5) um and 1.2 um M9 straps, it had read 3.61% and 4.94%.
+Sign-off put the block's power at 157.6 mW at TT on the workload, against the estimate of
+111 mW below.
+
+The two drops add, so the chip's grid may drop at most 3% less the block's own drop on each
+rail (design review DR-20). On the ECO rounds run that leaves the chip 0.95% (6.6 mV at
+0.7 V) on VDD and nothing on VSS, where the block alone is over the budget. That share is
+too small for a chip grid, and the block's own drop has to come down well below 3% before
+the split can be agreed. The block's next grid puts a column of each net near both edges.
 
 Two engines in the SoC
 ----------------------
@@ -302,22 +310,24 @@ Notes on the views:
 * The kit has no layout for the fakeram macros. Their cells in the GDS are empty and carry
   only the name, so the GDS is not complete for DRC or LVS at the chip level.
 
-The views of the routed run and of the ECO run were written from their final databases and read back by
-``checks/views_readback.py``: the GDS and LEF by KLayout, and each mode's SDC with the
-netlist and SPEF, and the three timing models, by OpenSTA. The SDC read back gave the
-block's own worst setup and hold (in the ECO run -1.5 ps and +4.2 ps). The slow model's
-setup at the ports agreed with flat timing within 5 ps except at ring_so (5,556.3 against
-5,545.9 ps) and scan_in (529.9 against 784.2 ps).
+The views of the ECO rounds run were written from its final database by ``make views``
+and read back by ``checks/views_readback.py``: the GDS and LEF by KLayout, and each mode's
+SDC with the netlist and SPEF, and the three timing models, by OpenSTA. The SDC read back
+gave the block's own worst setup and hold (+3.0 ps at SS and +3.2 ps at FF in func, as
+sign-off). The slow model's setup at the ports agreed with flat timing within 5 ps except
+at ref_ready (-248.6 against -257.2 ps) and ring_so (5,537.1 against 5,527.9 ps), where
+the model reads about 9 ps too much slack, with both sides timed from the clock port. The
+comparison leaves out the resets and scan_in[15], whose first register is on ring_clk in
+func, since set_max_delay -ignore_clock_latency bounds those paths and a model arc can't.
 Hold through the model's clock-to-output arcs is optimistic, since they carry the late
 arrival only.
 
 Open items
 ----------
 
-* Sign-off of the routed block is open: static drop over the north store row, setup by
-  1.5 ps at SS on one endpoint and clock slew on five pins of one leaf (README, Open
-  items).
+* Sign-off of the routed block is open: static drop on VSS at the west edge (3.19%), clock
+  slew on 17 pins of one leaf and the skew of one clk port register (README, Open items).
 * The split of the 3% drop budget between the chip's grid and the block (design review
-  DR-20) cannot be settled until the block's own drop is below 3%. Once it is, the chip's
-  grid keeps its own drop within 3% less the block's measured drop.
+  DR-20) is not settled. The block reads 2.05% (VDD) and 3.19% (VSS) in the ECO rounds run,
+  which leaves the chip's grid 0.95% on VDD and nothing on VSS.
 * Pin order along each edge is fixed only by the final run.

@@ -683,4 +683,8 @@ drop check on the routed layout read 3.61% on VDD at the code store and 4.94% on
 hstore bank 0, 49 um north of the last VSS bump row. The same analysis on that layout, with
 sign-off's instance powers and the pins and straps changed in the database, read 3.32% and
 3.13% with 2.0 um straps and the 50 um pattern centred, and 2.06% and 2.92% with 1.8 um
-straps and this 40 um pattern, the code store then worst on VSS.
+straps and this 40 um pattern, the code store then worst on VSS. Sign-off on the routed
+layout of this pattern (run record "ECO route sessions and further func rounds") read
+2.05% on VDD and 3.19% on VSS, the VSS worst now at vstore bank 0 on the west edge, 27 um
+west of the westmost VSS column. The pattern therefore still misses on VSS, and the next
+one must give each net a column near both the west and the east edge.

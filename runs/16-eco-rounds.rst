@@ -114,3 +114,44 @@ hold (FF)          +4.3 ps      +4.7 ps      +4.8 ps
 design area        30,161.7     30,163.4     30,163.8 um2
 router markers     0            0            0
 =================  ===========  ===========  ===========
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` ran on the build folder of this run, with the flow
+files of commit c85797e (every stage's stamp unchanged, so nothing was rebuilt). It is not a
+run from a clean checkout. The command gave::
+
+    SIGNOFF OPEN kodiak_ime (not signed off): 25 passed; open: rtl, ir, clocks
+
+==========================  ==============================  ==============================
+item                        ECO run (f721ae7)               this run (c85797e)
+==========================  ==============================  ==============================
+setup, worst mode, SS       -1.5 ps, 1 endpoint             +3.0 ps (func and mbist)
+hold, worst mode, FF        +4.2 ps                         +3.2 ps
+drop VDD / VSS              3.61% / 4.94%                   2.05% / 3.19%
+worst VSS node              hstore bank 0 (north row)       vstore bank 0 (west edge)
+clock slew at TT            71.3 ps on 5 pins               65.5 ps on 17 pins
+clk port skew at SS         48.0 ps                         62.0 ps (1 of 391 registers)
+rtl                         registers without partners      killed for memory, run alone
+electrical, routing, drc,   pass                            pass
+lvs, equiv, crossings
+power at TT, workload       157.5 mW                        157.6 mW
+synth_cells                 77,230                          78,221
+==========================  ==============================  ==============================
+
+* ir. VDD now passes. The worst VSS node moved from the north store row to vstore bank 0
+  at (9.44, 21.888) um on the die's west edge. The VSS bump columns start at x = 36.5 um,
+  20 um east of the VDD columns, so the west edge's VSS current runs 27 um or more on M9
+  and M8 to its nearest pin. This is the grid's third configuration, and it is left open
+  here; a feed-point pattern that puts a column of each net near both edges needs a new
+  floorplan and so a whole run.
+* clocks. Buffering every clock wire over 40 um did not bring the clock slew under 60 ps.
+  The worst pins hang on one pe_array.shadow leaf (65.5 ps at TT, 17 pins). The clk port
+  skew at SS (62.0 ps at vstore.read_data[82], 47.5 ps at TT and 40.0 ps at FF) comes
+  from the same run's tree. Both need the leaf drivers resized or the leaves split, which
+  is an ECO on the clock nets that this run did not make.
+* The own checks passed but views_readback: the slow model's setup at ref_ready and
+  ring_so reads 8.6 and 9.2 ps more slack than flat timing. scan_in[15], whose first
+  register is on ring_clk in func, is now left out of the comparison by name, as the
+  resets are.

@@ -49,4 +49,5 @@ ECO rounds             ECO 1         -10.6   -79.4   +4.3   n/a       0    30,16
 ECO rounds             ECO 2         -7.2    -14.6   +4.7   n/a       0    30,163  a0b83fc  ECO route sessions and further func rounds
 ECO rounds             ECO 3, sizes  -6.3    -10.7   +4.8   n/a       0    30,164  92c3c0c  ECO route sessions and further func rounds
 ECO rounds             ECO 3, Vt     +3.0    0       +4.8   n/a       0    30,164  c85797e  ECO route sessions and further func rounds
+ECO rounds             sign-off      +3.0    0       +3.2   n/a       0    30,164  c85797e  ECO route sessions and further func rounds
 =====================  ============  ======  ======  =====  ========  ===  ======  =======  =====================================================

@@ -3,54 +3,51 @@
 Kodiak-IME is an HEVC integer motion estimation engine. It searches each 64x64 CTU against
 a ±48 by ±32 pixel reference window with a microcoded program of search steps and returns
 the best vector and cost of the 33 inter partitions of 21 blocks. It is one flat block,
-`kodiak_ime`, in ASAP7 at 1.0 GHz, with 23 SRAM macros and 77,253 standard cells at
-synthesis. The RTL is frozen at commit a61c5bc. Its outline, derived in the specification
+`kodiak_ime`, in ASAP7 at 1.0 GHz, with 23 SRAM macros and 78,221 standard cells at
+synthesis (sign-off synth_cells, ECO rounds run). The RTL is frozen at commit a61c5bc. Its outline, derived in the specification
 (Floorplan) from 52% starting utilization at 1.6:1, is a die of 297.65 x 186.84 um
 (55,613 um2) around a core of 295.49 x 184.68 um, which the floorplan keeps whatever a
 later synthesis of the same RTL gives.
 
-The design is not signed off. The ECO run (run record "ECO for port buffers, slew and
-setup margin", commit f721ae7, on the routed database of the run of record "Routed run and
-first sign-off", commit 6184f44) is the last whole sign-off run: SIGNOFF FAIL with 23
-checks passed and four open, the static drop at the north store row's macros, setup by
-1.5 ps on one endpoint, clock slew on five pins of one leaf, and the rtl check, which found
-no partner for 9,043 RTL registers whose names synthesis did not keep. The closure run
-(run record "Closure run: register names, supply feed points, scan hold and clock
-wires", flow files of commit 8c47388 and later) changes synthesis, the grid and its feed
-points, test-mode hold repair and the clock tree for those four items, and has been taken
-through detailed routing with no router marker. Its ECO stage ended with 307 router
-markers after the router stopped once on a pin without access point and was started
-again, so it has no GDS and no sign-off yet. The open items are listed below and in signoff/pending.
+The design is not signed off. The last whole sign-off run is that of the run record "ECO
+route sessions and further func rounds" (flow files of commit c85797e, on the routed
+database of the run record "Closure run: register names, supply feed points, scan hold and
+clock wires"), called "ECO rounds run" below: SIGNOFF OPEN with 25 checks passed and three
+open. Timing now passes in every mode and corner (setup +3.0 ps at SS, hold +3.2 ps at FF).
+The open checks are the static drop on VSS (3.19% against 3%, at the west edge), clock
+slew on 17 register clock pins and the skew of one clk port register, and the rtl check,
+which the whole run could not hold in memory and which ran alone afterwards. The open
+items are listed below and in signoff/pending.
 
 ![Routed layout, metals M2 to M9](runs/layout_small.png)
 
 ## Targets
 
-"ECO run" is the run of record "ECO for port buffers, slew and setup margin" (flow files
-of commit f721ae7, on the routed database of the run of record "Routed run and first
-sign-off", commit 6184f44), and "routed run" is that run itself. Figures come from the
-sign-off command unless the row says otherwise.
+"ECO rounds run" is the run of record "ECO route sessions and further func rounds" (flow
+files of commit c85797e), and "ECO run" the earlier one of record "ECO for port buffers,
+slew and setup margin" (commit f721ae7). Figures come from the sign-off command unless the
+row says otherwise.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, hold at FF | extracted, 5% OCV, one corner a session: setup -1.5 ps at SS in func and mbist (1 endpoint), met at TT and FF and in shift; hold +4.2 ps at FF, met in every mode and corner | ECO run, f721ae7 |
-| standard cells | about 50,000 (ceiling 100,000) | 77,230 in the final netlist's logic (sign-off synth_cells), 8 SAD rows (planned size by unit in the specification) | ECO run, f721ae7 |
-| SRAM macros | 23 | 23 | routed run |
-| CTU slot at 16 SAD rows | at most 6,144 cycles | 5,089 (10,178 at 8 rows) | bench test=workload, routed run |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, hold at FF | extracted, 5% OCV, one corner a session: setup +3.0 ps at SS in func and mbist, met at TT and FF and in shift; hold +3.2 ps at FF, met in every mode and corner | ECO rounds run, c85797e |
+| standard cells | about 50,000 (ceiling 100,000) | 78,221 in the synthesized netlist (sign-off synth_cells), 8 SAD rows (planned size by unit in the specification) | ECO rounds run, c85797e |
+| SRAM macros | 23 | 23 | ECO rounds run |
+| CTU slot at 16 SAD rows | at most 6,144 cycles | 5,089 (10,178 at 8 rows) | bench test=workload, ECO rounds run |
 | step start after a dependent step | at most 16 cycles | 16, asserted in ime_seq | bench test=latency |
-| MBIST | under 20,000 cycles, pass or fail per macro | 5,150; each of the 23 macros faulted alone sets its own bit only | bench test=mbist, routed run |
-| scan chains | at most 16, balanced within 5% | 16 chains of 872 to 873 flip-flops in the final database; shift simulation passes through all 16 | checks/chains.tcl and checks/scan_shift.py, ECO run, f721ae7 |
-| outline | 1.6:1, long side east-west, 52% start | core 295.49 x 184.68 um (1.60:1), 51.8% at the floorplan | checks/outline.tcl, routed run |
-| SLVT share | at most 35% of cells | 10.6% (9,578 of 90,544 standard cells in the routed run's final database) | checks/slvt_share.tcl, routed run |
-| static IR drop | 3% per rail | VDD 3.61% (25.3 mV) at seq.code_store, VSS 4.94% (34.5 mV) at hstore bank 0: missed | sign-off ir, ECO run |
-| power | reported | 157.5 mW at TT on test=workload (macros by the specification's estimates) | sign-off power, ECO run |
+| MBIST | under 20,000 cycles, pass or fail per macro | 5,150; each of the 23 macros faulted alone sets its own bit only | bench test=mbist, ECO rounds run |
+| scan chains | at most 16, balanced within 5% | 16 chains of 872 to 873 flip-flops (spread 0.11%) in the final database; shift simulation passes through all 16 | checks/chains.tcl and checks/scan_shift.py, ECO rounds run, c85797e |
+| outline | 1.6:1, long side east-west, 52% start | core 295.49 x 184.68 um (1.60:1), 52.0% at the floorplan | checks/outline.tcl, ECO rounds run |
+| SLVT share | at most 35% of cells | 9.8% (8,870 of 90,809 standard cells in the final database) | checks/slvt_share.tcl, ECO rounds run |
+| static IR drop | 3% per rail | VDD 2.05% (14.4 mV) at cur_store bank 1; VSS 3.19% (22.3 mV) at vstore bank 0 on the west edge: missed | sign-off ir, ECO rounds run |
+| power | reported | 157.6 mW at TT on test=workload (macros by the specification's estimates) | sign-off power, ECO rounds run |
 | layers | signals M1-M7, grid M8-M9 | signals M2-M7; grid M1/M2 rails, M8 and M9 straps | flow/pdn.tcl |
-| clock slew | at most 60 ps at the typical corner | 71.3 ps on 5 of 13,959 register clock pins of one leaf: missed (61.6 ps on 2 in the routed run) | sign-off clocks, ECO run |
-| slew, capacitance, port buffers | Liberty limits, a buffer at each switching port | met: worst slew 319.5 ps at SS against 320, 0 ports without a buffer (816 ps and 24 ports in the routed run) | sign-off electrical, ECO run |
-| port register skew | 50 ps at clk ports (ASAP7 bar) | 48.0 ps at SS (clk), 2.8 ps (ring_clk) | sign-off clocks, ECO run |
-| router markers, DRC, LVS | none beyond a stock block | 0 router markers, 0 antenna violations; drc and lvs pass | ECO run |
-| die area | at most 55,613 um2 (locked goal) | 55,613 um2 (297.65 x 186.84 um) | sign-off goals, ECO run |
-| sign-off | SIGNOFF PASS in func, shift and mbist | SIGNOFF FAIL: 23 passed; open ir, slack, clocks, rtl (not decided in that run for memory; run alone, registers without partners); electrical failed only for its stale pending row | make signoff, ECO run, f721ae7 |
+| clock slew | at most 60 ps at the typical corner | 65.5 ps on 17 of 13,959 register clock pins of one pe_array.shadow leaf: missed | sign-off clocks, ECO rounds run |
+| slew, capacitance, port buffers | Liberty limits, a buffer at each switching port | met: worst slew 316 ps at SS against 320, 0 ports without a buffer | sign-off electrical, ECO rounds run |
+| port register skew | 50 ps at clk ports (ASAP7 bar) | 62.0 ps at SS on clk (1 of 391 registers over; 47.5 ps at TT, 40.0 ps at FF): missed; 3.3 ps on ring_clk | sign-off clocks, ECO rounds run |
+| router markers, DRC, LVS | none beyond a stock block | 0 router markers, 0 antenna violations; drc and lvs pass | ECO rounds run |
+| die area | at most 55,613 um2 (locked goal) | 55,613 um2 (297.65 x 186.84 um) | sign-off goals, ECO rounds run |
+| sign-off | SIGNOFF PASS in func, shift and mbist | SIGNOFF OPEN: 25 passed; open ir, clocks, rtl (read_slang killed for memory in the whole run; run alone afterwards, see the run record) | make signoff, ECO rounds run, c85797e |
 
 ## Test command
 
@@ -96,42 +93,44 @@ OpenROAD-flow-scripts in `$FLOW_HOME` (default /opt/orfs/flow).
 | runs/ | run table, run records and layout pictures |
 
 `make synth`, `make floorplan`, `make global_place`, `make place`, `make cts`,
-`make hold_modes`, `make route_global`, `make route`, `make eco`, `make finish` and
-`make views` build under build/kodiak_ime/, in that order. hold_modes repairs hold in the
+`make hold_modes`, `make route_global`, `make route`, `make eco`, `make eco2`, `make eco3`,
+`make finish` and `make views` build under build/kodiak_ime/, in that order. hold_modes repairs hold in the
 shift and mbist modes, each read alone after the clock tree; a scan data pin that misses
 hold gets a delay cell of its own first (flow/scan_hold.tcl), so that the test modes put no
 delay on func's paths. The ECO stage repairs the
 routed database in three sessions (hold in shift, hold in mbist, then port buffers, slew,
-setup and hold in func, which routes every changed net again), each on the parasitics of
-its starting database, extracted by a session of its own that saves nothing. A stage is
-redone only when the content of its inputs changes. Detailed routing and the ECO router
+setup and hold in func), each on the parasitics of its starting database, extracted by a
+session of its own that saves nothing. Every net that they changed is then routed again in
+route sessions of their own (flow/eco_route.sh), a new session from a saved database after
+each stop of the router on DRT-1231. `make eco2` and `make eco3` repeat the func session and
+its route on the routed database of the round before, in build/kodiak_ime/eco2 and eco3,
+since each round's repairs rest on estimated wires for the nets that it changes. The third
+round only swaps threshold voltages and keeps the swapped cells in place (ECO_VT_ONLY). A
+stage is redone only when the content of its inputs changes. Detailed routing and the ECO router
 run on 12 threads (ROUTE_THREADS) and the other stages on 4 (THREADS). `make pictures`
 draws the routed layout picture from the final GDS.
 
 ## Open items
 
-- The ECO stage of the closure run ends with 307 router markers (M1 and M2 spacing and
-  shorts against the supply rails, at repair and clock nets) after its router stopped once
-  with DRT-1231 and was started again in the same session, so `make finish` on the
-  current flow files stops there (closure run record, Status).
-- Static drop: VDD 3.61% and VSS 4.94% against 3% in the ECO run, at seq.code_store and
-  hstore bank 0. The closure run's grid (M9 straps 1.8 um wide, bumps at 40 um per net,
-  centred north-south and shifted east-west to 65 pins a net) read VDD 2.06% and VSS
-  2.92% in sign-off's analysis repeated on the ECO run's database with its instance
-  powers; sign-off has not judged it on the closure run yet.
-- Setup -1.5 ps at SS in func and mbist on one endpoint in the ECO run, after two ECO
-  attempts (no margin, then 5 ps of margin). The closure run is the third: the test-mode
-  sessions no longer put hold delay on func's paths at the scan data pins.
-- Clock slew 71.3 ps at TT on five pins of one pe_array.active leaf in the ECO run. The
-  closure run buffers every clock wire over 40 um at the tree stage instead of resizing the
-  leaf in the ECO.
-- The rtl check found 9,043 RTL and 3,936 netlist registers without a partner in the ECO
-  run, because synthesis did not keep the flip-flops' names. The closure run's synthesis
-  names all 13,959 flip-flops for their register bits; the check needs the machine alone
-  (Yosys 28 GB and the command 22 GB) and has not run on that netlist yet.
-- Clock insertion at the port registers (584 to 599 ps in the ECO run) is read down to its
-  parts in the closure run's record; nothing is cut yet.
-- The views' slow model differs from flat timing by more than 5 ps at ring_so and
-  scan_in (views_readback in signoff/pending).
+- Static drop on VSS: 3.19% (22.3 mV) against 3% at vstore bank 0 on the west edge in
+  the ECO rounds run; VDD passes at 2.05%. The VSS bump columns start at x = 36.5 um, 20 um
+  east of the VDD columns, so the west edge feeds from 27 um away. A feed-point pattern
+  with a column of each net near both edges needs a new floorplan and a whole run. This is
+  the grid's third configuration (the ECO run read 3.61% and 4.94%).
+- Clock slew 65.5 ps at TT on 17 pins of one pe_array.shadow leaf, and clk port skew
+  62.0 ps at SS (vstore.read_data[82], limit 50 ps), in the ECO rounds run. Buffering
+  every clock wire over 40 um at the tree stage did not meet the slew limit; the leaf
+  drivers need resizing or the leaves splitting, an ECO on the clock nets not yet made.
+- The rtl check: Yosys's read_slang was killed for memory inside the whole sign-off run,
+  and the check needs the machine alone (Yosys 28 GB and the command 22 GB in the ECO
+  run). Its result on the ECO rounds run's netlist, whose 13,959 flip-flops carry their
+  register bits' names, is in the run record.
+- Clock insertion at the port registers (580 to 642 ps at SS on clk in the ECO rounds
+  run, checks/port_skew.tcl) is read down to its parts in the closure run's record;
+  nothing is cut yet.
+- The views' slow model differs from flat timing by more than 5 ps at ref_ready and
+  ring_so (views_readback in signoff/pending).
+- `make signoff` has not yet run from a clean checkout of the current flow files; the
+  ECO rounds run's sign-off ran on its own build folder, so release 1.0 is not made.
 - The testbench's known gaps and the mutants that no port can show are listed in
   the verification note (Known gaps).
