@@ -133,7 +133,7 @@ drop VDD / VSS              3.61% / 4.94%                   2.05% / 3.19%
 worst VSS node              hstore bank 0 (north row)       vstore bank 0 (west edge)
 clock slew at TT            71.3 ps on 5 pins               65.5 ps on 17 pins
 clk port skew at SS         48.0 ps                         62.0 ps (1 of 391 registers)
-rtl                         registers without partners      killed for memory, run alone
+rtl                         registers without partners      killed for memory; alone, pass
 electrical, routing, drc,   pass                            pass
 lvs, equiv, crossings
 power at TT, workload       157.5 mW                        157.6 mW
@@ -151,7 +151,22 @@ synth_cells                 77,230                          78,221
   skew at SS (62.0 ps at vstore.read_data[82], 47.5 ps at TT and 40.0 ps at FF) comes
   from the same run's tree. Both need the leaf drivers resized or the leaves split, which
   is an ECO on the clock nets that this run did not make.
+* rtl. Inside the whole run Yosys's read_slang was killed for memory (``yosys exited with
+  -9``) beside the other checks. Run alone afterwards (``signoff run
+  signoff/kodiak_ime.toml --only rtl``, 1,093 s), the check passed every item but its
+  pending row: the final netlist matched the RTL with 16 of 44,215 compare points
+  (best_result[223], [255], [351] and 13 more) resting on 20,000 random cycles and the
+  rest proved. The register names that synthesis now keeps closed the 9,043 unpartnered
+  registers of the ECO run. The row stays while the whole run cannot hold the check.
 * The own checks passed but views_readback: the slow model's setup at ref_ready and
   ring_so reads 8.6 and 9.2 ps more slack than flat timing. scan_in[15], whose first
   register is on ring_clk in func, is now left out of the comparison by name, as the
   resets are.
+
+The layout pictures (runs/layout.png, runs/layout_small.png, ``make pictures``) and the
+VSS drop map (runs/drop_vss.png, flow/drop_map.py on the command's VSS.voltage.csv, 22.30 mV
+worst at (9.44, 21.89) um) are drawn from this run. The map's worst nodes are the supply
+pins of the two westmost store macros, at the north and south edges; the standard-cell
+rows stay under about half of the worst drop.
+
+.. image:: drop_vss.png

@@ -16,7 +16,7 @@ clock wires"), called "ECO rounds run" below: SIGNOFF OPEN with 25 checks passed
 open. Timing now passes in every mode and corner (setup +3.0 ps at SS, hold +3.2 ps at FF).
 The open checks are the static drop on VSS (3.19% against 3%, at the west edge), clock
 slew on 17 register clock pins and the skew of one clk port register, and the rtl check,
-which the whole run could not hold in memory and which ran alone afterwards. The open
+which the whole run could not hold in memory and which passed when run alone afterwards. The open
 items are listed below and in signoff/pending.
 
 ![Routed layout, metals M2 to M9](runs/layout_small.png)
@@ -47,7 +47,7 @@ row says otherwise.
 | port register skew | 50 ps at clk ports (ASAP7 bar) | 62.0 ps at SS on clk (1 of 391 registers over; 47.5 ps at TT, 40.0 ps at FF): missed; 3.3 ps on ring_clk | sign-off clocks, ECO rounds run |
 | router markers, DRC, LVS | none beyond a stock block | 0 router markers, 0 antenna violations; drc and lvs pass | ECO rounds run |
 | die area | at most 55,613 um2 (locked goal) | 55,613 um2 (297.65 x 186.84 um) | sign-off goals, ECO rounds run |
-| sign-off | SIGNOFF PASS in func, shift and mbist | SIGNOFF OPEN: 25 passed; open ir, clocks, rtl (read_slang killed for memory in the whole run; run alone afterwards, see the run record) | make signoff, ECO rounds run, c85797e |
+| sign-off | SIGNOFF PASS in func, shift and mbist | SIGNOFF OPEN: 25 passed; open ir, clocks, rtl (read_slang killed for memory in the whole run; passed when run alone afterwards) | make signoff, ECO rounds run, c85797e |
 
 ## Test command
 
@@ -121,10 +121,10 @@ draws the routed layout picture from the final GDS.
   62.0 ps at SS (vstore.read_data[82], limit 50 ps), in the ECO rounds run. Buffering
   every clock wire over 40 um at the tree stage did not meet the slew limit; the leaf
   drivers need resizing or the leaves splitting, an ECO on the clock nets not yet made.
-- The rtl check: Yosys's read_slang was killed for memory inside the whole sign-off run,
-  and the check needs the machine alone (Yosys 28 GB and the command 22 GB in the ECO
-  run). Its result on the ECO rounds run's netlist, whose 13,959 flip-flops carry their
-  register bits' names, is in the run record.
+- The rtl check: Yosys's read_slang was killed for memory inside the whole sign-off run.
+  Run alone on the ECO rounds run's netlist, whose 13,959 flip-flops now carry their
+  register bits' names, it passed (16 of 44,215 compare points by random cycles, the rest
+  proved). The whole run must leave it the machine before the row can go.
 - Clock insertion at the port registers (580 to 642 ps at SS on clk in the ECO rounds
   run, checks/port_skew.tcl) is read down to its parts in the closure run's record;
   nothing is cut yet.
