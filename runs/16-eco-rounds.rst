@@ -149,8 +149,14 @@ synth_cells                 77,230                          78,221
 * clocks. Buffering every clock wire over 40 um did not bring the clock slew under 60 ps.
   The worst pins hang on one pe_array.shadow leaf (65.5 ps at TT, 17 pins). The clk port
   skew at SS (62.0 ps at vstore.read_data[82], 47.5 ps at TT and 40.0 ps at FF) comes
-  from the same run's tree. Both need the leaf drivers resized or the leaves split, which
-  is an ECO on the clock nets that this run did not make.
+  from the same run's tree. A scratch OpenSTA session on the final database and SPEF at
+  TT (not part of the flow) found every pin over 58 ps on two leaves, each driven by a
+  BUFx8 (RVT): clkbuf_leaf_6_pe_array.shadow_clock (22 sinks, 65.5 ps) and
+  clkbuf_leaf_6_pe_array.active_clock (24 sinks, 64.7 ps). With the wires as routed, the
+  two drivers swapped to BUFx8 (SLVT), which keeps the footprint, read 55.7 and 53.8 ps,
+  and BUFx12 (RVT) 54.8 and 52.6 ps. That swap is an ECO on the clock nets that this run
+  did not make; its effect on setup into the two gated branches and on the port skew is
+  not yet timed.
 * rtl. Inside the whole run Yosys's read_slang was killed for memory (``yosys exited with
   -9``) beside the other checks. Run alone afterwards (``signoff run
   signoff/kodiak_ime.toml --only rtl``, 1,093 s), the check passed every item but its

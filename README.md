@@ -119,8 +119,10 @@ draws the routed layout picture from the final GDS.
   the grid's third configuration (the ECO run read 3.61% and 4.94%).
 - Clock slew 65.5 ps at TT on 17 pins of one pe_array.shadow leaf, and clk port skew
   62.0 ps at SS (vstore.read_data[82], limit 50 ps), in the ECO rounds run. Buffering
-  every clock wire over 40 um at the tree stage did not meet the slew limit; the leaf
-  drivers need resizing or the leaves splitting, an ECO on the clock nets not yet made.
+  every clock wire over 40 um at the tree stage did not meet the slew limit. Every pin
+  over 58 ps hangs on one of two BUFx8 (RVT) leaf drivers of the PE array's gated clocks;
+  swapped to SLVT in a scratch timing session they read 55.7 and 53.8 ps, an ECO on the
+  clock nets not yet made (run record, Sign-off).
 - The rtl check: Yosys's read_slang was killed for memory inside the whole sign-off run.
   Run alone on the ECO rounds run's netlist, whose 13,959 flip-flops now carry their
   register bits' names, it passed (16 of 44,215 compare points by random cycles, the rest
