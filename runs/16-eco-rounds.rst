@@ -45,9 +45,10 @@ The func session repaired setup from -73.4 ps (TNS -3,375 ps, 517 endpoints) to 
 the extracted wires of its starting database with 5 ps of margin (72 cells resized, 53 of
 them to a faster flavour, 27 buffers). Once routed and extracted, the finish stage read
 -10.6 ps (TNS -79.4 ps). The worst path starts at load_op_valid, whose QN
-drives a shift-session hold buffer (hold27362, 112 ps) ahead of the func logic; the shift
-session's hold repair put it there for a D pin that shift mode times, since the SDFH cell's
-Liberty has an unconditional hold check on D beside the SE-conditioned ones.
+drives a shift-session hold buffer (hold27362, 112 ps) ahead of the func logic. Shift mode
+times hold at the D pins as well, since the SDFH cell's Liberty has an unconditional hold
+check on D beside the SE-conditioned ones; which endpoint that buffer served was not
+traced.
 
 The rerouted nets are judged on placement estimates during the repair, and routing made
 them slower. Each further round repairs the routed database on its own extracted wires with
