@@ -59,10 +59,10 @@ lock,design,bench,coverage,mutants` beside the flow through global placement. Th
 global placement stage fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply pin. CI then runs `signoff run --early`
 and flow/check_floorplan.tcl on a legalized copy of that database. From a clean clone of
-commit 8ddbd93 with an empty HOME it passed in 938 s (15 minutes 38 s), within the 20
-minutes aimed at. Synthesis took 256 s, the floorplan 133 s and global placement on 8
-threads 362 s, with sign-off's RTL checks beside them. The rehearsal from 6184f44 took
-1,004 s, and the one at fb2f30d 32 minutes on a slower machine.
+commit 7692e8d with an empty HOME it passed in 785 s (13 minutes 5 s), within the 20
+minutes aimed at. Synthesis took 226 s, the floorplan 92 s and global placement on 8
+threads 318 s, with sign-off's RTL checks beside them. The rehearsal at 8ddbd93 took
+938 s, and the one at fb2f30d 32 minutes on a slower machine.
 
 `make signoff` takes the flow to GDS and the hand-off views, runs the sign-off command and
 then the project's own checks in checks/ (scan shift simulation through every chain, a
