@@ -155,9 +155,10 @@ synth_cells                 77,230                          78,221
   BUFx8 (RVT): clkbuf_leaf_6_pe_array.shadow_clock (22 sinks, 65.5 ps) and
   clkbuf_leaf_6_pe_array.active_clock (24 sinks, 64.7 ps). With the wires as routed, the
   two drivers swapped to BUFx8 (SLVT), which keeps the footprint, read 55.7 and 53.8 ps,
-  and BUFx12 (RVT) 54.8 and 52.6 ps. That swap is an ECO on the clock nets that this run
-  did not make; its effect on setup into the two gated branches and on the port skew is
-  not yet timed.
+  and BUFx12 (RVT) 54.8 and 52.6 ps. In the same kind of session at SS and FF, with the
+  flow's func constraints, the SLVT swap left setup at +3.0 ps and brought hold from
+  +4.8 to +1.5 ps, so it needs the round's hold repair behind it. That swap is an ECO on
+  the clock nets that this run did not make; its effect on the port skew is not timed.
 * rtl. Inside the whole run Yosys's read_slang was killed for memory (``yosys exited with
   -9``) beside the other checks. Run alone afterwards (``signoff run
   signoff/kodiak_ime.toml --only rtl``, 1,093 s), the check passed every item but its
