@@ -165,7 +165,10 @@ synth_cells                 77,230                          78,221
   pending row: the final netlist matched the RTL with 16 of 44,215 compare points
   (best_result[223], [255], [351] and 13 more) resting on 20,000 random cycles and the
   rest proved. The register names that synthesis now keeps closed the 9,043 unpartnered
-  registers of the ECO run. The row stays while the whole run cannot hold the check.
+  registers of the ECO run. The row stays while the whole run cannot hold the check: a
+  whole run at -j 4 (``signoff run signoff/kodiak_ime.toml -j 4``) with nothing beside it,
+  stopped after that check, lost read_slang again, killed by the kernel with Yosys at
+  16.7 GB resident.
 * The own checks passed but views_readback: the slow model's setup at ref_ready and
   ring_so reads 8.6 and 9.2 ps more slack than flat timing. scan_in[15], whose first
   register is on ring_clk in func, is now left out of the comparison by name, as the

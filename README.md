@@ -126,7 +126,9 @@ draws the routed layout picture from the final GDS.
 - The rtl check: Yosys's read_slang was killed for memory inside the whole sign-off run.
   Run alone on the ECO rounds run's netlist, whose 13,959 flip-flops now carry their
   register bits' names, it passed (16 of 44,215 compare points by random cycles, the rest
-  proved). The whole run must leave it the machine before the row can go.
+  proved). A whole run at -j 4 with nothing beside it lost read_slang again (killed with
+  Yosys at 16.7 GB), so the whole run must leave the check the machine (one job, or the
+  check run first) before the row can go.
 - Clock insertion at the port registers (580 to 642 ps at SS on clk in the ECO rounds
   run, checks/port_skew.tcl) is read down to its parts in the closure run's record;
   nothing is cut yet.
