@@ -35,7 +35,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan global_place place cts hold_modes route_global route finish views eco eco2 eco3 pictures check_floorplan ci signoff clean
+.PHONY: synth floorplan global_place place cts hold_modes route_global route finish views eco eco2 eco3 eco4 pictures check_floorplan ci signoff clean
 
 synth:
 	$(call stage,synth,$(RTL_FILES) flow/synth.tcl flow/clock_gate_map.v flow/clock_mux_map.v $(SETUP),$(BUILD_DIR)/synth.v,$(YOSYS) flow/synth.tcl)
@@ -103,8 +103,26 @@ eco3: eco2
 	$(call stage,eco3_edit,$(ECO2_DIR)/eco.odb $(ECO2_DIR)/eco.spef $(ECO_INPUTS),$(ECO3_DIR)/eco_edit.odb,BUILD_DIR=$(ECO3_DIR) ECO_MODE=func ECO_FROM=../eco2/eco ECO_VT_ONLY=1 $(OPENROAD) flow/eco.tcl)
 	$(call stage,eco3,$(ECO3_DIR)/eco_edit.odb flow/eco_route.tcl flow/eco_route.sh flow/routed.tcl $(DESIGN_DIR)/clock.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(ECO3_DIR)/eco.odb,BUILD_DIR=$(ECO3_DIR) sh flow/eco_route.sh $(OPENROAD))
 
-finish: eco3
-	$(call stage,finish,$(ECO3_DIR)/eco.odb flow/finish.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/final.odb,$(OPENROAD) flow/finish.tcl)
+# A clock round on the third round's routed database. Two sessions of one corner each swap clock buffers to
+# their SLVT twins (flow/eco_clock.tcl): at the typical corner the drivers of clock nets whose register pins
+# see more slew than the target, at the slow corner the buffers whose registers all arrive well after clk's
+# mean. The sign-off run on the third round read 65.5 ps of clock slew at two BUFx8 leaves and a port register
+# 62.0 ps after the mean, at a leaf of the vstore read gate's branch. The swaps keep every wire, so each
+# session, and the func session after them, reads the third round's extracted parasitics; the func session
+# then swaps threshold voltages for setup and adds hold buffers, which the route sessions route.
+ECO4_DIR := $(BUILD_DIR)/eco4
+ECO_CLOCK_INPUTS := flow/eco_clock.tcl $(DESIGN_DIR)/eco_clock.tcl flow/routed.tcl $(DESIGN_DIR)/clock.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS)
+eco4: eco3
+	$(call stage,extract_eco3,$(ECO3_DIR)/eco.odb $(EXTRACT_INPUTS),$(ECO3_DIR)/eco.spef,EXTRACT_FROM=eco3/eco $(OPENROAD) flow/extract.tcl)
+	@mkdir -p $(ECO4_DIR)/logs && ln -sfn ../../logs/eco4.log $(ECO4_DIR)/logs/eco.log
+	@ln -sfn ../eco3/eco.spef $(ECO4_DIR)/clock.spef
+	$(call stage,eco4_slew,$(ECO3_DIR)/eco.odb $(ECO3_DIR)/eco.spef $(ECO_CLOCK_INPUTS),$(ECO4_DIR)/clock_slew.odb,BUILD_DIR=$(ECO4_DIR) ECO_FROM=../eco3/eco ECO_SPEF=$(ECO3_DIR)/eco.spef ECO_CLOCK_CORNER=typical ECO_CLOCK_STAGE=clock_slew $(OPENROAD) flow/eco_clock.tcl)
+	$(call stage,eco4_late,$(ECO4_DIR)/clock_slew.odb $(ECO3_DIR)/eco.spef $(ECO_CLOCK_INPUTS),$(ECO4_DIR)/clock.odb,BUILD_DIR=$(ECO4_DIR) ECO_FROM=clock_slew ECO_SPEF=$(ECO3_DIR)/eco.spef ECO_CLOCK_CORNER=slow ECO_CLOCK_STAGE=clock $(OPENROAD) flow/eco_clock.tcl)
+	$(call stage,eco4_edit,$(ECO4_DIR)/clock.odb $(ECO3_DIR)/eco.spef $(ECO_INPUTS),$(ECO4_DIR)/eco_edit.odb,BUILD_DIR=$(ECO4_DIR) ECO_MODE=func ECO_FROM=clock ECO_VT_ONLY=1 $(OPENROAD) flow/eco.tcl)
+	$(call stage,eco4,$(ECO4_DIR)/eco_edit.odb flow/eco_route.tcl flow/eco_route.sh flow/routed.tcl $(DESIGN_DIR)/clock.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(ECO4_DIR)/eco.odb,BUILD_DIR=$(ECO4_DIR) sh flow/eco_route.sh $(OPENROAD))
+
+finish: eco4
+	$(call stage,finish,$(ECO4_DIR)/eco.odb flow/finish.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/final.odb,$(OPENROAD) flow/finish.tcl)
 	$(call stage,final_func,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef flow/finish_mode.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/final_func.figures,FINISH_MODE=func $(OPENROAD) flow/finish_mode.tcl)
 	$(call stage,final_shift,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef flow/finish_mode.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/final_shift.figures,FINISH_MODE=shift $(OPENROAD) flow/finish_mode.tcl)
 	$(call stage,final_mbist,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef flow/finish_mode.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/final_mbist.figures,FINISH_MODE=mbist $(OPENROAD) flow/finish_mode.tcl)
@@ -160,16 +178,16 @@ ci:
 	grep -q "^SIGNOFF PARTIAL" $(BUILD_DIR)/signoff_ci.log
 
 # SIGN-OFF
-# The whole flow to GDS, then the sign-off command beside the hand-off views and the project's own checks on
-# the final database. Every check runs even after one fails. SIGNOFF_ARGS=--record writes runs/signoff.csv.
+# The whole flow to GDS, the hand-off views and the project's own checks on the final database, then the
+# sign-off command alone: its rtl check's Yosys was killed for memory beside the views and the own checks,
+# and also beside the command's own other checks at -j 4 on 48 GB without swap (runs table). Every check
+# runs even after one fails. SIGNOFF_ARGS=--record writes runs/signoff.csv.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS := 8
 
 signoff: finish
 	mkdir -p build
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff_full \
-	  > build/signoff_full.log 2>&1 & command=$$!; \
-	failed=""; \
+	@failed=""; \
 	$(MAKE) views || failed="$$failed views"; \
 	checks/views_readback.py $(BUILD_DIR)/views $(BUILD_DIR) || failed="$$failed views_readback"; \
 	checks/scan_shift.py $(BUILD_DIR)/final.odb || failed="$$failed scan_shift"; \
@@ -179,7 +197,8 @@ signoff: finish
 	checks/outline.tcl $(BUILD_DIR)/final.odb $(BUILD_DIR)/floorplan.odb || failed="$$failed outline"; \
 	checks/test_figures.py $(BUILD_DIR)/final.odb || failed="$$failed test_figures"; \
 	checks/port_skew.tcl $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef || failed="$$failed port_skew"; \
-	wait $$command || failed="$$failed signoff"; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff_full \
+	  > build/signoff_full.log 2>&1 || failed="$$failed signoff"; \
 	tail -40 build/signoff_full.log; \
 	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
 

@@ -188,9 +188,14 @@ foreach net_name {VSS VDD} first [list [$core yMin] [expr {[$core yMin] + round(
 # The SoC grid lands on the M9 straps at its bumps, VDD and VSS each on a square grid of bump_pitch and the
 # two offset by half a pitch both ways. Each bump takes the straps of its net under its pad as pins, so the
 # drop analysis and integration see these feed points and no others. The pattern is centred on the die
-# north-south. East-west it is shifted, in steps of bump_step, to where the net with fewer pins has the
-# most; a pad of bump_size covers two straps of its net only near the middle of a pair's pitch, and the
-# strap pitch does not divide the bump pitch. Among equal shifts the one nearest the centre is taken.
+# north-south. East-west it is shifted, in steps of bump_step, to where the cells nearest the die's west and
+# east edges are fed from nearest: for each net and edge the distance from the edge to the nearest strap
+# under a bump, and the shift whose largest such distance is least is taken (then the second largest, and so
+# on). The strap pitch does not divide the bump pitch, so a pad of bump_size covers one or two straps of its
+# net by where it falls. Among shifts equal in these distances the one where the net with fewer pins has the
+# most is taken, then the one nearest the centre. Chosen by pin count alone, the pattern fed VSS at the west
+# edge from a strap 38.3 um in, and the sign-off drop analysis read its worst VSS drop there (run record "ECO
+# route sessions and further func rounds").
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -236,16 +241,46 @@ proc centred_offset {length} {
 set first_y [centred_offset [$die yMax]]
 set centre_x [centred_offset [$die xMax]]
 set step [expr {round($bump_step * $dbu)}]
+# Distances from the die's west and east edges to the centre of the nearest strap under a pad, in database
+# units: {west east}.
+proc edge_distances {pads} {
+  global die
+  set west ""
+  set east ""
+  foreach pad $pads {
+    lassign $pad left bottom right top
+    set centre [expr {($left + $right) / 2}]
+    if {$west eq "" || $centre - [$die xMin] < $west} { set west [expr {$centre - [$die xMin]}] }
+    if {$east eq "" || [$die xMax] - $centre < $east} { set east [expr {[$die xMax] - $centre}] }
+  }
+  return [list $west $east]
+}
+# -1, 0 or 1 as list a is lexicographically less than, equal to or greater than list b.
+proc compare_lists {a b} {
+  foreach x $a y $b {
+    if {$x < $y} { return -1 }
+    if {$x > $y} { return 1 }
+  }
+  return 0
+}
 set best ""
 for {set first_x [expr {$centre_x % $step}]} {$first_x < $pitch} {incr first_x $step} {
-  set fewest [expr {min([llength [bump_pads $net_straps(VDD) $first_x $first_y]], \
-    [llength [bump_pads $net_straps(VSS) [expr {$first_x + $half_pitch}] [expr {$first_y + $half_pitch}]]])}]
+  set vdd_pads [bump_pads $net_straps(VDD) $first_x $first_y]
+  set vss_pads [bump_pads $net_straps(VSS) [expr {$first_x + $half_pitch}] [expr {$first_y + $half_pitch}]]
+  if {[llength $vdd_pads] == 0 || [llength $vss_pads] == 0} continue
+  set distances [lsort -integer -decreasing [concat [edge_distances $vdd_pads] [edge_distances $vss_pads]]]
+  set fewest [expr {min([llength $vdd_pads], [llength $vss_pads])}]
   set distance [expr {min(abs($first_x - $centre_x), abs($first_x + $pitch - $centre_x), abs($first_x - $pitch - $centre_x))}]
-  if {$best eq "" || $fewest > [lindex $best 0] || ($fewest == [lindex $best 0] && $distance < [lindex $best 1])} {
-    set best [list $fewest $distance $first_x]
+  set key [concat $distances [list [expr {-$fewest}] $distance]]
+  if {$best eq "" || [compare_lists $key [lindex $best 0]] < 0} {
+    set best [list $key $first_x]
   }
 }
-set first_x [lindex $best 2]
+if {$best eq ""} { error "no shift of the bump pattern puts a pad of each net over one of its M9 straps" }
+lassign [lindex $best 0] d1 d2 d3 d4
+puts [format "bumps: largest distances from a die edge to a fed strap %.2f, %.2f, %.2f, %.2f um" \
+  [expr {double($d1) / $dbu}] [expr {double($d2) / $dbu}] [expr {double($d3) / $dbu}] [expr {double($d4) / $dbu}]]
+set first_x [lindex $best 1]
 puts [format "bumps: first VDD bump at (%.3f, %.3f) um, first VSS bump at (%.3f, %.3f) um" \
   [expr {double($first_x) / $dbu}] [expr {double($first_y) / $dbu}] \
   [expr {double($first_x + $half_pitch) / $dbu}] [expr {double($first_y + $half_pitch) / $dbu}]]
