@@ -222,7 +222,9 @@ macro lost all its stacks.
        on one strap or two by its position. Only 18 VSS bumps fit, so a VSS bump feeds
        9.8 mA, not 7.9. The integration notes gave 22 VDD pins where the floorplan makes
        24.
-     - The integration notes give the pin counts of the floorplan run. Closure run: the
+     - The integration notes give the pin counts of the floorplan run. From commit
+       f8cacd9 the east-west shift is the one whose farthest fed strap from the west or
+       east die edge is nearest, which gives 55 VDD and 70 VSS pins. Closure run: the
        bumps now lie at 40 um per net, centred north-south and shifted east-west to
        where the net with fewer pins has the most, and the M9 straps are 1.8 um wide, so
        that each net has 65 pins (Kodiak-IME specification, Supply feed points). Before

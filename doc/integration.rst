@@ -184,14 +184,18 @@ to M7.
 
 The SoC grid feeds the block at its bumps, which land on the M9 straps. VDD and VSS bumps
 each lie on a square grid of 40 um pitch, the VSS grid offset from the VDD grid by 20 um
-both ways, with the first VDD bump centred at (16.524, 3.420) um and the first VSS bump at
-(36.524, 23.420) um from the die origin: eight columns and five rows of each. Each M9 strap
-of a net that lies wholly under a 16 um pad of the same net is a pin of that net, 65 for
-VDD and 65 for VSS in the floorplan stage of the closure run. Our drop analysis feeds the
-grid at these pins and nowhere else, so the chip must land its bumps on this pattern.
-The pattern is centred north-south and shifted east-west to where each net lands on the
-most straps (Kodiak-IME specification, Supply feed points). Until the closure run it was
-50 um per net from (12.5, 12.5) um.
+both ways, with the first VDD bump centred at (6.024, 3.420) um and the first VSS bump at
+(26.024, 23.420) um from the die origin: eight columns of VDD bumps and seven of VSS, five
+rows of each. Each M9 strap of a net that lies wholly under a 16 um pad of the same net is
+a pin of that net, 55 for VDD and 70 for VSS in the floorplan stage of the release run
+(commit f8cacd9). Our drop analysis feeds the grid at these pins and nowhere else, so the
+chip must land its bumps on this pattern. The pattern is centred north-south and shifted
+east-west to where the farthest fed strap from the west or east die edge is nearest
+(Kodiak-IME specification, Supply feed points): the nearest fed straps lie 11.69 um (VDD)
+and 19.00 um (VSS) from the west edge and 12.99 um (VDD) and 25.90 um (VSS) from the east
+edge. Until commit f8cacd9 the first VDD bump lay at (16.524, 3.420) um, with 65 pins per
+net and the nearest fed VSS strap 39.2 um from the west edge; until the closure run the
+pattern was 50 um per net from (12.5, 12.5) um.
 
 The static drop budget is 3% of the 0.63 V supply (18.9 mV) per rail for the chip and the
 block together, since the drop of the chip's grid down to the bumps and the block's drop
@@ -226,7 +230,7 @@ and the results link its neighbour on the east.
 * The two instances stand one above the other, each in its own pipe's row. The block has
   no pins on its south edge, so an engine's south edge can face the other's north edge
   across a channel that carries only the ring, test and clock wires to the northern pins.
-* Each instance is placed so that an SoC VDD bump lies at (16.524, 3.420) um from its
+* Each instance is placed so that an SoC VDD bump lies at (6.024, 3.420) um from its
   origin. Every bump then lands on its M9 straps exactly as in the block's own drop
   analysis. Stacked north-south, two instances whose origins differ by a multiple of
   40 um in y (200 um: the die is 186.84 um tall, leaving a 13.16 um channel) and by a

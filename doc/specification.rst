@@ -673,10 +673,14 @@ The SoC grid lands on the block's M9 straps at its bumps, 16 um pads on a square
 40 um per net, the VSS grid offset from the VDD grid by 20 um both ways. Each strap of a net
 that lies wholly under a pad of that net is a pin of the net, and the drop analyses feed
 the grid at these pins alone. The pattern is centred on the die north-south. East-west the
-floorplan script shifts it in 0.1 um steps to where the net with fewer pins has the most,
-since a pad covers two straps of its net only near the middle of a pair's pitch and the
-strap pitch (10.1 um) does not divide the bump pitch; among equal shifts it takes the one
-nearest the centre. The integration notes give the pattern that the floorplan run found.
+floorplan script shifts it in 0.1 um steps to where the cells nearest the west and east die
+edges are fed from nearest: for each net and each of the two edges it takes the distance
+from the edge to the nearest strap under a pad of the net, and keeps the shift whose
+largest distance of the four is least (then the second largest, and so on). Among shifts
+equal in these distances it takes the one where the net with fewer pins has the most, since
+a pad covers two straps of its net only near the middle of a pair's pitch and the strap
+pitch (10.1 um) does not divide the bump pitch, then the one nearest the centre. The
+integration notes give the pattern that the floorplan run found.
 
 The pattern was 50 um per net with the first VDD bump at (12.5, 12.5) um until sign-off's
 drop check on the routed layout read 3.61% on VDD at the code store and 4.94% on VSS at
@@ -686,5 +690,9 @@ sign-off's instance powers and the pins and straps changed in the database, read
 straps and this 40 um pattern, the code store then worst on VSS. Sign-off on the routed
 layout of this pattern (run record "ECO route sessions and further func rounds") read
 2.05% on VDD and 3.19% on VSS, the VSS worst now at vstore bank 0 on the west edge, 27 um
-west of the westmost VSS column. The pattern therefore still misses on VSS, and the next
-one must give each net a column near both the west and the east edge.
+west of the westmost VSS column, whose nearest fed strap lay 39.2 um from the edge. The
+shift was then chosen by pin count alone (first VDD bump at (16.524, 3.420) um). The
+40 um pitch and the 20 um offset between the nets leave at most seven or eight columns per
+net across the 297.65 um die, so a column of each net close to both edges cannot be had on
+this pattern; the shift by edge distance brings the farthest fed strap from an edge down
+from 39.2 um (VSS, west) to 25.9 um (VSS, east), with the west VSS strap at 19.0 um.

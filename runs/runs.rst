@@ -50,4 +50,8 @@ ECO rounds             ECO 2         -7.2    -14.6   +4.7   n/a       0    30,16
 ECO rounds             ECO 3, sizes  -6.3    -10.7   +4.8   n/a       0    30,164  92c3c0c  ECO route sessions and further func rounds
 ECO rounds             ECO 3, Vt     +3.0    0       +4.8   n/a       0    30,164  c85797e  ECO route sessions and further func rounds
 ECO rounds             sign-off      +3.0    0       +3.2   n/a       0    30,164  c85797e  ECO route sessions and further func rounds
+clean checkout         placement     +1.1    0       +32.9  n/a       n/a  29,370  f8cacd9  Clean-checkout run with the clock round and the edge-fed bump pattern
+clean checkout         detail route  -15.8   -122    +5.0   n/a       0    30,124  f8cacd9  Clean-checkout run with the clock round and the edge-fed bump pattern
+clean checkout         clock round   -0.0    -0.0    +8.7   n/a       n/a  30,164  f8cacd9  Clean-checkout run with the clock round and the edge-fed bump pattern
+clean checkout         finish        +5.3    0       +5.0   n/a       n/a  30,165  f8cacd9  Clean-checkout run with the clock round and the edge-fed bump pattern
 =====================  ============  ======  ======  =====  ========  ===  ======  =======  =====================================================

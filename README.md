@@ -19,6 +19,13 @@ slew on 17 register clock pins and the skew of one clk port register, and the rt
 which the whole run could not hold in memory and which passed when run alone afterwards. The open
 items are listed below and in signoff/pending.
 
+A whole run from a clean checkout of commit f8cacd9 (run record "Clean-checkout run with
+the clock round and the edge-fed bump pattern"), which adds the clock round and a bump
+pattern fed nearer the die edges, had reached the views when this was written: the finish
+stage reads func setup +5.3 ps and hold +5.0 ps in the flow's own report. Its own checks
+and sign-off had not run, so the figures below are still those of the ECO rounds run, and
+release 1.0 is not made.
+
 ![Routed layout, metals M2 to M9](runs/layout_small.png)
 
 ## Targets
@@ -68,7 +75,12 @@ threads 318 s, with sign-off's RTL checks beside them. The rehearsal at 8ddbd93 
 then the project's own checks in checks/ (scan shift simulation through every chain, a
 four-state Icarus run, chain count, balance and order, SLVT share, outline, the test-mode
 figures, and insertion delay and skew at each link's port registers). It runs every check
-even after one fails, and fails at the end if any did. The block is one flat level, so no
+even after one fails, and fails at the end if any did. The sign-off command runs last and
+alone, at -j 8: its rtl check reads the RTL with Yosys's read_slang, which took 17 to 28 GB
+and was killed for memory whenever other checks ran beside it on this 48 GB machine. The
+release run had 32 GB of swap added to the machine by hand (a swap file under /var/cache,
+not part of the repository) so that the check's peak cannot end the run; a machine without
+it may lose the rtl check the same way. The block is one flat level, so no
 flat-timing script across a hierarchy applies.
 
 ## Tools
@@ -94,7 +106,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` (default /opt/orfs/flow).
 
 `make synth`, `make floorplan`, `make global_place`, `make place`, `make cts`,
 `make hold_modes`, `make route_global`, `make route`, `make eco`, `make eco2`, `make eco3`,
-`make finish` and `make views` build under build/kodiak_ime/, in that order. hold_modes repairs hold in the
+`make eco4`, `make finish` and `make views` build under build/kodiak_ime/, in that order. hold_modes repairs hold in the
 shift and mbist modes, each read alone after the clock tree; a scan data pin that misses
 hold gets a delay cell of its own first (flow/scan_hold.tcl), so that the test modes put no
 delay on func's paths. The ECO stage repairs the
@@ -105,8 +117,14 @@ route sessions of their own (flow/eco_route.sh), a new session from a saved data
 each stop of the router on DRT-1231. `make eco2` and `make eco3` repeat the func session and
 its route on the routed database of the round before, in build/kodiak_ime/eco2 and eco3,
 since each round's repairs rest on estimated wires for the nets that it changes. The third
-round only swaps threshold voltages and keeps the swapped cells in place (ECO_VT_ONLY). A
-stage is redone only when the content of its inputs changes. Detailed routing and the ECO router
+round only swaps threshold voltages and keeps the swapped cells in place (ECO_VT_ONLY).
+`make eco4` is the clock round (flow/eco_clock.tcl): on the third round's routed database
+and its extracted wires, a session at the typical corner swaps the driver of each clock net
+whose register clock pins see more than 55 ps of slew to its SLVT twin, and a session at the
+slow corner swaps each clock buffer below which every register of clk arrives more than
+45 ps after clk's mean late arrival (flow/kodiak_ime/eco_clock.tcl). A func session then
+swaps threshold voltages and adds hold buffers on the same wires, and the route sessions
+route the changed nets. A stage is redone only when the content of its inputs changes. Detailed routing and the ECO router
 run on 12 threads (ROUTE_THREADS) and the other stages on 4 (THREADS). `make pictures`
 draws the routed layout picture from the final GDS.
 
@@ -134,7 +152,12 @@ draws the routed layout picture from the final GDS.
   nothing is cut yet.
 - The views' slow model differs from flat timing by more than 5 ps at ref_ready and
   ring_so (views_readback in signoff/pending).
-- `make signoff` has not yet run from a clean checkout of the current flow files; the
-  ECO rounds run's sign-off ran on its own build folder, so release 1.0 is not made.
+- `make signoff` has not yet finished from a clean checkout of the current flow files:
+  the run at f8cacd9 reached the views, its sign-off did not run, so release 1.0 is not
+  made. The new bump pattern (first VDD bump at (6.024, 3.420) um) feeds VSS from 19.0 um
+  of the west edge where the last one fed it from 39.2 um, but from 25.9 um of the east
+  edge; its drop is not yet read by sign-off.
+- The CI rehearsal at f8cacd9, beside a whole flow run, took 1,137 s against the 20
+  minutes aimed at.
 - The testbench's known gaps and the mutants that no port can show are listed in
   the verification note (Known gaps).
