@@ -9,14 +9,33 @@ the clock round (``make eco4``, flow/eco_clock.tcl), chooses the bump shift by t
 from the die edges to the nearest fed strap (flow/pdn.tcl), and runs the sign-off command
 after the views and the own checks instead of beside them.
 
-Status at the time of this record
----------------------------------
+Sign-off
+--------
 
-The flow, the clock round, the finish stage and the views had run; the own checks and the
-sign-off command had not yet run, so this record has no sign-off verdict for commit
-f8cacd9, and release 1.0 is not made. Every figure below is the flow's own (finish stage,
-slow corner for setup, fast for hold, extracted wires of the final database), not the
-sign-off command's.
+The own checks ran after the views: chains, slvt_share (9.8%), outline, test_figures,
+xcheck, scan_shift and port_skew passed, views_readback failed (its pending row: the slow
+model at ref_ready and ring_so differs from flat timing by 8.6 and 9.2 ps). The sign-off
+command then ran alone at -j 8 (2,505 s, 32 GB of swap on the machine) and gave::
+
+    SIGNOFF FAIL kodiak_ime (not signed off): 25 passed; failed: rtl, ir, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Each of the three failed on its pending row alone::
+
+    FAIL  ir           2 of 3 items passed, 1360 s
+            fail pending/*: nothing fails under the pending row kodiak_ime:ir: remove the row
+    FAIL  clocks       21 of 22 items passed, 1755 s
+            fail pending/*: nothing fails under the pending row kodiak_ime:clocks: remove the row
+    FAIL  rtl          7 of 8 items passed, 2505 s
+            fail pending/*: nothing fails under the pending row kodiak_ime:rtl: remove the row
+
+So the drop, the clock slew and port skew, and the rtl check inside a whole run all meet
+their limits, and the three rows were removed (commit bc106df). The drop analysis read
+19.5 mV (2.78%) worst on VDD over its 55 pins and 14.7 mV (2.10%) on VSS over its 70
+(build/signoff_full/ir), where the ECO rounds run had read 2.05% and 3.19%. Setup +5.2 ps
+at SS and hold +3.2 ps at FF over all modes, power 157.6 mW at TT (runs/signoff.csv).
+The rtl check passed with 16 of 44,215 compare points resting on 20,000 random cycles and
+the rest proved. The clock slew and skew figures that the check read were not copied out
+of its report before this record was written.
 
 Bump pattern
 ------------
@@ -39,10 +58,8 @@ pins VDD / VSS              65 / 65                55 / 70
 ==========================  =====================  =====================
 
 The c85797e column was read by rebuilding the pins of this run's placed database at the
-old shift in a scratch session. The sign-off drop check could not be run on the placed
-database (its extraction found no routed net), so what the new pattern gives on VSS at the
-west edge, where the ECO rounds run read 3.19%, and on the east edge, now fed from 25.9 um,
-is not known until the sign-off run on the final database. The flow's own analysis at
+old shift in a scratch session (the sign-off drop check could not be run on the placed
+database: its extraction found no routed net). The flow's own analysis at
 placement read 5.22% (VDD) and 5.57% (VSS), both at pe_array.active_gate, as before
 (pending row ir_drop_early): it does not see the edges.
 
@@ -87,8 +104,7 @@ The slow-corner session read::
 and left setup at -0.0 ps and hold at +8.7 ps in its own report. The func session after it
 read setup +5.5 ps and hold +5.0 ps, and the route sessions routed its changes. The finish
 stage reads func setup +5.3 ps, against +3.0 ps (sign-off) at the third round of the ECO
-rounds run. The clock slew at TT and the clk port skew at SS after the round are sign-off's
-figures and were not yet read.
+rounds run. Sign-off's clocks check passed after the round (see Sign-off).
 
 Views
 -----

@@ -19,12 +19,13 @@ slew on 17 register clock pins and the skew of one clk port register, and the rt
 which the whole run could not hold in memory and which passed when run alone afterwards. The open
 items are listed below and in signoff/pending.
 
-A whole run from a clean checkout of commit f8cacd9 (run record "Clean-checkout run with
-the clock round and the edge-fed bump pattern"), which adds the clock round and a bump
-pattern fed nearer the die edges, had reached the views when this was written: the finish
-stage reads func setup +5.3 ps and hold +5.0 ps in the flow's own report. Its own checks
-and sign-off had not run, so the figures below are still those of the ECO rounds run, and
-release 1.0 is not made.
+A whole `make signoff` from a clean checkout of commit f8cacd9 (run record "Clean-checkout
+run with the clock round and the edge-fed bump pattern") then gave SIGNOFF FAIL with 25
+checks passed and three failed on their pending rows alone (ir, clocks, rtl: nothing fails
+under them). Drop VDD 2.78% and VSS 2.10%, setup +5.2 ps at SS, hold +3.2 ps at FF. The
+rows were removed; the table below still gives the ECO rounds run's figures where that run
+did not replace them. The own check views_readback fails (pending row). Release 1.0 is not
+made: no run has yet given SIGNOFF PASS.
 
 ![Routed layout, metals M2 to M9](runs/layout_small.png)
 
@@ -37,7 +38,7 @@ row says otherwise.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, hold at FF | extracted, 5% OCV, one corner a session: setup +3.0 ps at SS in func and mbist, met at TT and FF and in shift; hold +3.2 ps at FF, met in every mode and corner | ECO rounds run, c85797e |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, hold at FF | extracted, 5% OCV, one corner a session: setup +5.2 ps at SS, hold +3.2 ps at FF, over all modes | sign-off slack, clean-checkout run, f8cacd9 |
 | standard cells | about 50,000 (ceiling 100,000) | 78,221 in the synthesized netlist (sign-off synth_cells), 8 SAD rows (planned size by unit in the specification) | ECO rounds run, c85797e |
 | SRAM macros | 23 | 23 | ECO rounds run |
 | CTU slot at 16 SAD rows | at most 6,144 cycles | 5,089 (10,178 at 8 rows) | bench test=workload, ECO rounds run |
@@ -46,15 +47,15 @@ row says otherwise.
 | scan chains | at most 16, balanced within 5% | 16 chains of 872 to 873 flip-flops (spread 0.11%) in the final database; shift simulation passes through all 16 | checks/chains.tcl and checks/scan_shift.py, ECO rounds run, c85797e |
 | outline | 1.6:1, long side east-west, 52% start | core 295.49 x 184.68 um (1.60:1), 52.0% at the floorplan | checks/outline.tcl, ECO rounds run |
 | SLVT share | at most 35% of cells | 9.8% (8,870 of 90,809 standard cells in the final database) | checks/slvt_share.tcl, ECO rounds run |
-| static IR drop | 3% per rail | VDD 2.05% (14.4 mV) at cur_store bank 1; VSS 3.19% (22.3 mV) at vstore bank 0 on the west edge: missed | sign-off ir, ECO rounds run |
+| static IR drop | 3% per rail | VDD 2.78% (19.5 mV), VSS 2.10% (14.7 mV): met | sign-off ir, clean-checkout run, f8cacd9 |
 | power | reported | 157.6 mW at TT on test=workload (macros by the specification's estimates) | sign-off power, ECO rounds run |
 | layers | signals M1-M7, grid M8-M9 | signals M2-M7; grid M1/M2 rails, M8 and M9 straps | flow/pdn.tcl |
-| clock slew | at most 60 ps at the typical corner | 65.5 ps on 17 of 13,959 register clock pins of one pe_array.shadow leaf: missed | sign-off clocks, ECO rounds run |
+| clock slew | at most 60 ps at the typical corner | met (sign-off clocks passed with no pending row; figure not copied out) | sign-off clocks, clean-checkout run, f8cacd9 |
 | slew, capacitance, port buffers | Liberty limits, a buffer at each switching port | met: worst slew 316 ps at SS against 320, 0 ports without a buffer | sign-off electrical, ECO rounds run |
-| port register skew | 50 ps at clk ports (ASAP7 bar) | 62.0 ps at SS on clk (1 of 391 registers over; 47.5 ps at TT, 40.0 ps at FF): missed; 3.3 ps on ring_clk | sign-off clocks, ECO rounds run |
+| port register skew | 50 ps at clk ports (ASAP7 bar) | met (sign-off clocks passed with no pending row); own port_skew at SS: ref 45.9, cur 45.6, res 68.3 ps by its own register list | sign-off clocks and checks/port_skew.tcl, clean-checkout run, f8cacd9 |
 | router markers, DRC, LVS | none beyond a stock block | 0 router markers, 0 antenna violations; drc and lvs pass | ECO rounds run |
 | die area | at most 55,613 um2 (locked goal) | 55,613 um2 (297.65 x 186.84 um) | sign-off goals, ECO rounds run |
-| sign-off | SIGNOFF PASS in func, shift and mbist | SIGNOFF OPEN: 25 passed; open ir, clocks, rtl (read_slang killed for memory in the whole run; passed when run alone afterwards) | make signoff, ECO rounds run, c85797e |
+| sign-off | SIGNOFF PASS in func, shift and mbist | SIGNOFF FAIL: 25 passed; ir, clocks and rtl failed on their pending rows alone, since removed | make signoff, clean-checkout run, f8cacd9 |
 
 ## Test command
 
@@ -130,33 +131,17 @@ draws the routed layout picture from the final GDS.
 
 ## Open items
 
-- Static drop on VSS: 3.19% (22.3 mV) against 3% at vstore bank 0 on the west edge in
-  the ECO rounds run; VDD passes at 2.05%. The VSS bump columns start at x = 36.5 um, 20 um
-  east of the VDD columns, so the west edge feeds from 27 um away. A feed-point pattern
-  with a column of each net near both edges needs a new floorplan and a whole run. This is
-  the grid's third configuration (the ECO run read 3.61% and 4.94%).
-- Clock slew 65.5 ps at TT on 17 pins of one pe_array.shadow leaf, and clk port skew
-  62.0 ps at SS (vstore.read_data[82], limit 50 ps), in the ECO rounds run. Buffering
-  every clock wire over 40 um at the tree stage did not meet the slew limit. Every pin
-  over 58 ps hangs on one of two BUFx8 (RVT) leaf drivers of the PE array's gated clocks;
-  swapped to SLVT in a scratch timing session they read 55.7 and 53.8 ps, an ECO on the
-  clock nets not yet made (run record, Sign-off).
-- The rtl check: Yosys's read_slang was killed for memory inside the whole sign-off run.
-  Run alone on the ECO rounds run's netlist, whose 13,959 flip-flops now carry their
-  register bits' names, it passed (16 of 44,215 compare points by random cycles, the rest
-  proved). A whole run at -j 4 with nothing beside it lost read_slang again (killed with
-  Yosys at 16.7 GB), so the whole run must leave the check the machine (one job, or the
-  check run first) before the row can go.
+- Sign-off: the clean-checkout run at f8cacd9 failed only on the pending rows of ir,
+  clocks and rtl, whose checks passed; the rows are removed, and a sign-off run with the
+  current rows has not yet finished, so the design is not signed off and release 1.0 is
+  not made. The rtl check held inside the whole run with 32 GB of swap on the machine.
 - Clock insertion at the port registers (580 to 642 ps at SS on clk in the ECO rounds
   run, checks/port_skew.tcl) is read down to its parts in the closure run's record;
   nothing is cut yet.
 - The views' slow model differs from flat timing by more than 5 ps at ref_ready and
-  ring_so (views_readback in signoff/pending).
-- `make signoff` has not yet finished from a clean checkout of the current flow files:
-  the run at f8cacd9 reached the views, its sign-off did not run, so release 1.0 is not
-  made. The new bump pattern (first VDD bump at (6.024, 3.420) um) feeds VSS from 19.0 um
-  of the west edge where the last one fed it from 39.2 um, but from 25.9 um of the east
-  edge; its drop is not yet read by sign-off.
+  ring_so (views_readback in signoff/pending; 8.6 and 9.2 ps in the clean-checkout run).
+- The own port_skew check reads 68.3 ps of late-arrival spread at SS over its 110 res
+  registers (clean-checkout run); sign-off's own definition of the port registers passes.
 - The CI rehearsal at f8cacd9, beside a whole flow run, took 1,137 s against the 20
   minutes aimed at.
 - The testbench's known gaps and the mutants that no port can show are listed in
