@@ -28,7 +28,12 @@ Each of the three failed on its pending row alone::
     FAIL  rtl          7 of 8 items passed, 2505 s
             fail pending/*: nothing fails under the pending row kodiak_ime:rtl: remove the row
 
-So the drop, the clock slew and port skew, and the rtl check inside a whole run all meet
+With the rows removed (commit bc106df), the sign-off command alone on the same build folder
+(``signoff run signoff/kodiak_ime.toml -j 8 --record``) gave::
+
+    SIGNOFF PASS kodiak_ime: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+This is not a make signoff from a clean checkout of bc106df. So the drop, the clock slew and port skew, and the rtl check inside a whole run all meet
 their limits, and the three rows were removed (commit bc106df). The drop analysis read
 19.5 mV (2.78%) worst on VDD over its 55 pins and 14.7 mV (2.10%) on VSS over its 70
 (build/signoff_full/ir), where the ECO rounds run had read 2.05% and 3.19%. Setup +5.2 ps

@@ -25,7 +25,10 @@ checks passed and three failed on their pending rows alone (ir, clocks, rtl: not
 under them). Drop VDD 2.78% and VSS 2.10%, setup +5.2 ps at SS, hold +3.2 ps at FF. The
 rows were removed; the table below still gives the ECO rounds run's figures where that run
 did not replace them. The own check views_readback fails (pending row). Release 1.0 is not
-made: no run has yet given SIGNOFF PASS.
+made. With the rows removed (commit bc106df), `signoff run signoff/kodiak_ime.toml -j 8
+--record` on the same build folder gave SIGNOFF PASS (28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record). That is not a make signoff from a clean checkout
+of bc106df, and the own check views_readback still fails, so release 1.0 is not made.
 
 ![Routed layout, metals M2 to M9](runs/layout_small.png)
 
