@@ -35,7 +35,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan global_place place cts hold_modes route_global route finish views eco eco2 eco3 eco4 pictures check_floorplan ci signoff clean
+.PHONY: synth floorplan global_place place cts hold_modes route_global route finish views eco eco2 eco3 eco4 eco5 pictures check_floorplan ci signoff clean
 
 synth:
 	$(call stage,synth,$(RTL_FILES) flow/synth.tcl flow/clock_gate_map.v flow/clock_mux_map.v $(SETUP),$(BUILD_DIR)/synth.v,$(YOSYS) flow/synth.tcl)
@@ -121,8 +121,23 @@ eco4: eco3
 	$(call stage,eco4_edit,$(ECO4_DIR)/clock.odb $(ECO3_DIR)/eco.spef $(ECO_INPUTS),$(ECO4_DIR)/eco_edit.odb,BUILD_DIR=$(ECO4_DIR) ECO_MODE=func ECO_FROM=clock ECO_VT_ONLY=1 $(OPENROAD) flow/eco.tcl)
 	$(call stage,eco4,$(ECO4_DIR)/eco_edit.odb flow/eco_route.tcl flow/eco_route.sh flow/routed.tcl $(DESIGN_DIR)/clock.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(ECO4_DIR)/eco.odb,BUILD_DIR=$(ECO4_DIR) sh flow/eco_route.sh $(OPENROAD))
 
-finish: eco4
-	$(call stage,finish,$(ECO4_DIR)/eco.odb flow/finish.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/final.odb,$(OPENROAD) flow/finish.tcl)
+# A port round on the clock round's routed database. One session gives each output port a driver of its own at
+# its pin (flow/eco_ports.tcl), since the slow timing model of the clean-checkout run at f8cacd9 read 8.6 and
+# 9.2 ps more setup slack than flat timing at ref_ready and ring_so, whose port nets run a wire back into the
+# core. The func session then swaps threshold voltages and adds hold buffers on the clock round's extracted
+# parasitics, with the new nets estimated, and the route sessions route the changed nets.
+ECO5_DIR := $(BUILD_DIR)/eco5
+ECO_PORTS_INPUTS := flow/eco_ports.tcl $(DESIGN_DIR)/eco_ports.tcl flow/routed.tcl $(SETUP) flow/common.tcl
+eco5: eco4
+	$(call stage,extract_eco4,$(ECO4_DIR)/eco.odb $(EXTRACT_INPUTS),$(ECO4_DIR)/eco.spef,EXTRACT_FROM=eco4/eco $(OPENROAD) flow/extract.tcl)
+	@mkdir -p $(ECO5_DIR)/logs && ln -sfn ../../logs/eco5.log $(ECO5_DIR)/logs/eco.log
+	@ln -sfn ../eco4/eco.spef $(ECO5_DIR)/ports.spef
+	$(call stage,eco5_ports,$(ECO4_DIR)/eco.odb $(ECO_PORTS_INPUTS),$(ECO5_DIR)/ports.odb,BUILD_DIR=$(ECO5_DIR) ECO_FROM=../eco4/eco $(OPENROAD) flow/eco_ports.tcl)
+	$(call stage,eco5_edit,$(ECO5_DIR)/ports.odb $(ECO4_DIR)/eco.spef $(ECO_INPUTS),$(ECO5_DIR)/eco_edit.odb,BUILD_DIR=$(ECO5_DIR) ECO_MODE=func ECO_FROM=ports ECO_VT_ONLY=1 $(OPENROAD) flow/eco.tcl)
+	$(call stage,eco5,$(ECO5_DIR)/eco_edit.odb flow/eco_route.tcl flow/eco_route.sh flow/routed.tcl $(DESIGN_DIR)/clock.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(ECO5_DIR)/eco.odb,BUILD_DIR=$(ECO5_DIR) sh flow/eco_route.sh $(OPENROAD))
+
+finish: eco5
+	$(call stage,finish,$(ECO5_DIR)/eco.odb flow/finish.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/final.odb,$(OPENROAD) flow/finish.tcl)
 	$(call stage,final_func,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef flow/finish_mode.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/final_func.figures,FINISH_MODE=func $(OPENROAD) flow/finish_mode.tcl)
 	$(call stage,final_shift,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef flow/finish_mode.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/final_shift.figures,FINISH_MODE=shift $(OPENROAD) flow/finish_mode.tcl)
 	$(call stage,final_mbist,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef flow/finish_mode.tcl $(SETUP) flow/common.tcl $(CONSTRAINTS),$(BUILD_DIR)/final_mbist.figures,FINISH_MODE=mbist $(OPENROAD) flow/finish_mode.tcl)
