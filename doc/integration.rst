@@ -137,9 +137,11 @@ ring_rst_n                    none       5 ns pin to first       func,    10 fF
 Every input is driven by BUFx4_ASAP7_75t_R. Setup uncertainty is 30 ps and hold
 uncertainty 8 ps, and delays are derated by 5% each way, 10% on the macros because the kit
 gives them a typical view only. The budget of a link applies to its ready as well as its
-data. Outputs come straight from flip-flops, except scan_out, which passes one AND2 gate
-with scan_mode after the last flip-flop of its chain. No ready depends combinationally on
-an input.
+data. Outputs come from flip-flops: ref_ready and cur_ready are each the OR of two
+flip-flops, and scan_out passes one AND2 gate with scan_mode after the last flip-flop of
+its chain. No ready depends combinationally on an input. From the port round (``make
+eco5``) on, each output is driven at its pin by a BUFx4_ASAP7_75t_R, or its LVT or SLVT
+twin, that drives the port alone.
 
 Modes
 -----

@@ -54,4 +54,7 @@ clean checkout         placement     +1.1    0       +32.9  n/a       n/a  29,37
 clean checkout         detail route  -15.8   -122    +5.0   n/a       0    30,124  f8cacd9  Clean-checkout run with the clock round and the edge-fed bump pattern
 clean checkout         clock round   -0.0    -0.0    +8.7   n/a       n/a  30,164  f8cacd9  Clean-checkout run with the clock round and the edge-fed bump pattern
 clean checkout         finish        +5.3    0       +5.0   n/a       n/a  30,165  f8cacd9  Clean-checkout run with the clock round and the edge-fed bump pattern
+release run            placement     +1.1    0       +32.9  n/a       n/a  29,370  d775d98  Timing model at the outputs and the port round
+release run            clock tree    -11.3   -343    -17.6  n/a       n/a  30,085  d775d98  Timing model at the outputs and the port round
+release run            global route  -8.7    -86     +5.0   0         n/a  30,124  d775d98  Timing model at the outputs and the port round
 =====================  ============  ======  ======  =====  ========  ===  ======  =======  =====================================================

@@ -30,6 +30,13 @@ made. With the rows removed (commit bc106df), `signoff run signoff/kodiak_ime.to
 antenna, rebuilt, levels, faults, record). That is not a make signoff from a clean checkout
 of bc106df, and the own check views_readback still fails, so release 1.0 is not made.
 
+The release run, `make signoff SIGNOFF_ARGS=--record` on a fresh clone of commit d775d98
+with an empty build folder, repeated the clean-checkout run's figures stage by stage
+through global routing. During its detailed routing the clone was moved to commit 556d205,
+which adds the port round (`make eco5`) for views_readback's miss and changes no input of
+the stages before it (run record "Timing model at the outputs and the port round"). The
+run had not finished when this README was written, so its verdict is not recorded here.
+
 ![Routed layout, metals M2 to M9](runs/layout_small.png)
 
 ## Targets
@@ -110,7 +117,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` (default /opt/orfs/flow).
 
 `make synth`, `make floorplan`, `make global_place`, `make place`, `make cts`,
 `make hold_modes`, `make route_global`, `make route`, `make eco`, `make eco2`, `make eco3`,
-`make eco4`, `make finish` and `make views` build under build/kodiak_ime/, in that order. hold_modes repairs hold in the
+`make eco4`, `make eco5`, `make finish` and `make views` build under build/kodiak_ime/, in that order. hold_modes repairs hold in the
 shift and mbist modes, each read alone after the clock tree; a scan data pin that misses
 hold gets a delay cell of its own first (flow/scan_hold.tcl), so that the test modes put no
 delay on func's paths. The ECO stage repairs the
@@ -128,21 +135,31 @@ whose register clock pins see more than 55 ps of slew to its SLVT twin, and a se
 slow corner swaps each clock buffer below which every register of clk arrives more than
 45 ps after clk's mean late arrival (flow/kodiak_ime/eco_clock.tcl). A func session then
 swaps threshold voltages and adds hold buffers on the same wires, and the route sessions
-route the changed nets. A stage is redone only when the content of its inputs changes. Detailed routing and the ECO router
+route the changed nets. `make eco5` is the port round (flow/eco_ports.tcl): on the clock
+round's routed database it puts a BUFx4_ASAP7_75t_R at each output pin that drives the port
+alone, so that the port nets are a few microns long and the Liberty models' load axis
+covers them; a func session and the route sessions follow as in the clock round. A stage is redone only when the content of its inputs changes. Detailed routing and the ECO router
 run on 12 threads (ROUTE_THREADS) and the other stages on 4 (THREADS). `make pictures`
 draws the routed layout picture from the final GDS.
 
 ## Open items
 
 - Sign-off: the clean-checkout run at f8cacd9 failed only on the pending rows of ir,
-  clocks and rtl, whose checks passed; the rows are removed, and a sign-off run with the
-  current rows has not yet finished, so the design is not signed off and release 1.0 is
-  not made. The rtl check held inside the whole run with 32 GB of swap on the machine.
+  clocks and rtl, whose checks passed; the rows are removed. The sign-off command with the
+  current rows passed on that run's build (commit bc106df), but no make signoff from a
+  clean checkout has finished with them, so the design is not signed off and release 1.0
+  is not made. The rtl check held inside the whole run with 32 GB of swap on the machine.
 - Clock insertion at the port registers (580 to 642 ps at SS on clk in the ECO rounds
   run, checks/port_skew.tcl) is read down to its parts in the closure run's record;
   nothing is cut yet.
 - The views' slow model differs from flat timing by more than 5 ps at ref_ready and
   ring_so (views_readback in signoff/pending; 8.6 and 9.2 ps in the clean-checkout run).
+  The cause is the port net's wire, which the model's load axis does not cover; the port
+  round (`make eco5`) brought the worst of 69 outputs from 26.9 to 2.0 ps at global route
+  of the release run's database (run record "Timing model at the outputs and the port
+  round"). It has not yet run on a routed database, and it costs the outputs up to 118 ps
+  of their func slack there (worst output +135.1 ps at SS with global-route estimates).
+- Release 1.0: the release run (above) had not finished.
 - The own port_skew check reads 68.3 ps of late-arrival spread at SS over its 110 res
   registers (clean-checkout run); sign-off's own definition of the port registers passes.
 - The CI rehearsal at f8cacd9, beside a whole flow run, took 1,137 s against the 20
