@@ -82,9 +82,9 @@ minutes aimed at. Synthesis took 226 s, the floorplan 92 s and global placement 
 threads 318 s, with sign-off's RTL checks beside them. The rehearsal at 8ddbd93 took
 938 s, and the one at fb2f30d 32 minutes on a slower machine.
 
-`make signoff` takes the flow to GDS and the hand-off views, runs the sign-off command and
-then the project's own checks in checks/ (scan shift simulation through every chain, a
-four-state Icarus run, chain count, balance and order, SLVT share, outline, the test-mode
+`make signoff` takes the flow to GDS and the hand-off views, runs the project's own checks
+in checks/ (the views read back by KLayout and OpenSTA, scan shift simulation through
+every chain, a four-state Icarus run, chain count, balance and order, SLVT share, outline, the test-mode
 figures, and insertion delay and skew at each link's port registers). It runs every check
 even after one fails, and fails at the end if any did. The sign-off command runs last and
 alone, at -j 8: its rtl check reads the RTL with Yosys's read_slang, which took 17 to 28 GB
