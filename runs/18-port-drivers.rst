@@ -79,6 +79,15 @@ cell drives a long wire into the new buffer. Under the func SDC, with the tree p
 and global-route estimates, the worst output slack at SS fell from +206.8 ps (res_valid)
 to +135.1 ps (ref_ready, from +252.7 ps); ring_so lost 132.9 ps of its 5.7 ns.
 
+The round's first two sessions were then run by hand, with the Makefile's settings, in a
+scratch folder on a copy of the release run's detailed-route database and its extracted
+parasitics standing in for the clock round's: the port session added the same 85 drivers
+(170 nets to route), and the func session (flow/eco.tcl, ECO_VT_ONLY) read them through
+the parasitics link and went from setup -14.3 ps and hold -11.0 ps at its start (that
+database has had no ECO round yet) to +5.0 ps and +5.0 ps, leaving 533 nets to route. Its
+route session was stopped 6 minutes into the router's first pass: beside the release run's
+own ECO route, the machine's memory was full (45 of 47 GB in use).
+
 Not yet run: the port round on the clock round's routed database, its route and
 extraction, and views_readback on the result. That is part of the release run below.
 

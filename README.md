@@ -80,7 +80,10 @@ and flow/check_floorplan.tcl on a legalized copy of that database. From a clean 
 commit 7692e8d with an empty HOME it passed in 785 s (13 minutes 5 s), within the 20
 minutes aimed at. Synthesis took 226 s, the floorplan 92 s and global placement on 8
 threads 318 s, with sign-off's RTL checks beside them. The rehearsal at 8ddbd93 took
-938 s, and the one at fb2f30d 32 minutes on a slower machine.
+938 s, and the one at fb2f30d 32 minutes on a slower machine. The CI run of commit d775d98
+passed in 1,012 s. A rehearsal at 038939b (clean clone, empty HOME) passed in 1,973 s on a
+machine whose flow stages ran about 1.5 times slower, beside the release run's ECO stages
+and an ECO route session of the port round's test.
 
 `make signoff` takes the flow to GDS and the hand-off views, runs the project's own checks
 in checks/ (the views read back by KLayout and OpenSTA, scan shift simulation through
@@ -162,7 +165,8 @@ draws the routed layout picture from the final GDS.
 - Release 1.0: the release run (above) had not finished.
 - The own port_skew check reads 68.3 ps of late-arrival spread at SS over its 110 res
   registers (clean-checkout run); sign-off's own definition of the port registers passes.
-- The CI rehearsal at f8cacd9, beside a whole flow run, took 1,137 s against the 20
-  minutes aimed at.
+- CI takes longer than the 20 minutes aimed at on a slower machine or beside other runs:
+  1,137 s at f8cacd9 beside a whole flow run, 1,973 s at 038939b on a slower machine
+  beside the release run; the CI run of d775d98 alone took 1,012 s.
 - The testbench's known gaps and the mutants that no port can show are listed in
   the verification note (Known gaps).
