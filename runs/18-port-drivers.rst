@@ -39,7 +39,17 @@ and the model's rising arc for the same output::
     values("476.67847,480.86115,488.49191,503.31201,532.69000,591.29993,708.41486");
 
 At the port's 10 fF the table gives about 499 ps against the flat 472.5 ps: the model reads
-26.9 ps less slack. With estimated wires the model errs to the pessimistic side; with the
+26.9 ps less slack.
+
+The views of the release run's detailed-route database, written by the committed views
+scripts into a scratch folder (VIEWS_DB and VIEWS_SPEF on that database and its extracted
+parasitics) and read by checks/views_readback.py, already show the final run's miss, at
+the same two outputs, before any ECO round::
+
+    readback boundary setup: slow model -304.7 ps vs flat -307.1 ps (res_valid worst of 22 port names); 2 differ by more than 5 ps: ref_ready -246.7 vs -255.3, ring_so 5530.6 vs 5521.9: FAIL
+
+Those two have the longest port nets of all outputs, 144 and 137 um from their drivers
+to their pins. With estimated wires the model errs to the pessimistic side; with the
 extracted wires of the final run it erred 8.6 and 9.2 ps to the optimistic side. Either way
 the error follows the port net's wire: the res_data outputs, each driven by an inverter
 about 2 um from its pin, agreed within 3 ps at the clock tree.
