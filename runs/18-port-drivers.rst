@@ -122,9 +122,13 @@ mbist hold      134 s   n/a     n/a     +5.0   30,095.4
 global route    975 s   -8.7    -85.9   +5.0   30,124.4
 ==============  ======  ======  ======  =====  ========
 
-During detailed routing the clone was moved to the commit that adds the port round. That
-commit changes no input of any stage up to the clock round, so make keeps their results;
+During detailed routing the clone was moved to the commit that adds the port round
+(556d205), and later to the commits after it, which change documents and signoff/pending
+only. The port round's commit changes no input of any stage up to the clock round, so make
+keeps their results;
 its finish stage reads the port round's database, so the first make stops there, and
 ``make signoff SIGNOFF_ARGS=--record`` is started again in the same clone to run the port
-round, finish, views, own checks and the sign-off command. The run had not reached the
-ECO rounds when this record was written.
+round, finish, views, own checks and the sign-off command. Further stage times: detailed
+route 6,152 s, extraction 83 s, the ECO hold sessions in shift 505 s and mbist 428 s (with
+134 s and 101 s of extraction after each), the func session 588 s; the run was in the first ECO round's route sessions
+when this record was written.

@@ -34,8 +34,10 @@ The release run, `make signoff SIGNOFF_ARGS=--record` on a fresh clone of commit
 with an empty build folder, repeated the clean-checkout run's figures stage by stage
 through global routing. During its detailed routing the clone was moved to commit 556d205,
 which adds the port round (`make eco5`) for views_readback's miss and changes no input of
-the stages before it (run record "Timing model at the outputs and the port round"). The
-run had not finished when this README was written, so its verdict is not recorded here.
+the stages before it, and then to the commits after it, which change documents and
+signoff/pending only (run record "Timing model at the outputs and the port round"). The
+run had reached the first ECO round's route sessions when this README was written, so its
+verdict is not recorded here.
 
 ![Routed layout, metals M2 to M9](runs/layout_small.png)
 
