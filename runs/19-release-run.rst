@@ -58,8 +58,18 @@ shift      +2,447.1 / +3,303.9 / +3,801.7 ps   +3.0 / +6.6 / +3.2 ps
 * Cells: 78,221 at synthesis, 90,886 standard cells in the final database (30,171.6 um2 of
   cells and macros), 795,149 um of wire.
 
-The release bars (``signoff run --release``) were not run. They take a second whole sign-off
-run on this build (about 1 hour 51 minutes here), which is left to the release.
+Release bars
+------------
+
+On the same build folder, after the run, ``signoff run signoff/kodiak_ime.toml -j 8
+--release --out build/signoff_release`` ran alone from 10:07 UTC on 2026-12-23 (6,311 s),
+in the clone at 5709715 with runs/signoff.csv as the release run had recorded it. It gave::
+
+    SIGNOFF PASS kodiak_ime: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compared runs/signoff.csv with the run (19 of 19 items). Of its 107
+figures, only the RTL simulation's run time (27.9 s against 34.7 s) differs from the
+release run's report. Release 1.0 is commit 5709715, marked by the tag v1.0.
 
 Flow results
 ------------

@@ -64,4 +64,5 @@ release run            clock round   -0.0    -0.0    +8.7   n/a       n/a  30,16
 release run            port round    +5.3    0       +5.0   n/a       0    30,172  5709715  Release run from a clean checkout
 release run            finish        +5.3    0       +4.9   n/a       n/a  30,172  5709715  Release run from a clean checkout
 release run            sign-off      +5.0    0       +3.0   n/a       0    30,172  5709715  Release run from a clean checkout
+release run            release bars  +5.0    0       +3.0   n/a       0    30,172  5709715  Release run from a clean checkout
 =====================  ============  ======  ======  =====  ========  ===  ======  =======  =====================================================

@@ -20,9 +20,11 @@ folder. Every result therefore comes from the inputs of commit 5709715.
 Setup +5.0 ps at SS, hold +3.0 ps over every mode and corner, static drop 2.78% (VDD) and
 2.10% (VSS), 157.6 mW at TT on the workload.
 
-Release 1.0 is not made yet. The release bars (`signoff run signoff/kodiak_ime.toml
---release`) have not been run on the release run's build, since a whole sign-off run takes
-1 hour 51 minutes on this machine and did not fit after the run.
+Release 1.0 is commit 5709715 (tag v1.0), built by the release run. The release bars
+(`signoff run signoff/kodiak_ime.toml --release`) then ran on the release run's build and
+gave SIGNOFF PASS (29 passed, record included; not applicable: frozen, antenna, rebuilt,
+levels, faults) in 6,311 s at -j 8. Its 107 figures equal the release run's, but for the RTL simulation's
+run time. The commits after 5709715 change documents, runs/ and the pending list only.
 
 ![Routed layout, metals M2 to M9](runs/layout_small.png)
 
@@ -52,7 +54,7 @@ Figures come from the sign-off command unless the row says otherwise.
 | router markers, DRC, LVS | none beyond a stock block | 0 router markers, 0 antenna violations; drc (258 rules on 114 of 570 windows, 0 markers outside the 19 rules that stock blocks break) and lvs pass | sign-off drc and lvs, release run, 5709715 |
 | hand-off views | written and read back | 12 views; GDS and LEF read by KLayout, SDC and the three models by OpenSTA, model setup at the ports within 5 ps of flat timing | checks/views_readback.py, release run, 5709715 |
 | die area | at most 55,613 um2 (locked goal) | 55,612.6 um2 (297.65 x 186.84 um) | sign-off goals, release run, 5709715 |
-| sign-off | SIGNOFF PASS in func, shift and mbist | SIGNOFF PASS: 28 passed, none failed | make signoff, release run, 5709715 |
+| sign-off | SIGNOFF PASS in func, shift and mbist | SIGNOFF PASS: 28 passed, none failed; release bars SIGNOFF PASS, 29 passed | make signoff and signoff run --release, release run, 5709715 |
 
 ## Test command
 
@@ -134,9 +136,6 @@ draws the routed layout picture from the final GDS.
 
 ## Open items
 
-- Release 1.0: the release run gave SIGNOFF PASS with every own check passing, but the
-  release bars (`signoff run --release`) have not been run on its build, so no release is
-  named or tagged yet.
 - The release run is not a single uninterrupted make from one commit: its clone moved from
   d775d98 to 5709715 during detailed routing, and the make stopped once and resumed on the
   same build folder (run record "Release run from a clean checkout"). A whole make signoff
