@@ -185,7 +185,7 @@ ci:
 	    $(MAKE) global_place THREADS=$(CI_THREADS); \
 	    status=0; grep -E '\[WARNING STA-[0-9]+\] .*not found' $(BUILD_DIR)/logs/floorplan.log $(BUILD_DIR)/logs/global_place.log || status=$$?; \
 	    test $$status -eq 1 || { echo "a constraint matches nothing, or a flow log is missing"; exit 1; }; \
-	    signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD_DIR)/global_place_legal.odb --out $(BUILD_DIR)/signoff_early; \
+	    signoff run signoff/$(DESIGN).toml -j $(CI_THREADS) --early $(BUILD_DIR)/global_place_legal.odb --out $(BUILD_DIR)/signoff_early; \
 	    CHECK_DB=$(BUILD_DIR)/global_place_legal.odb $(OPENROAD) flow/check_floorplan.tcl ); flow=$$?; \
 	  wait $$rtl_checks; checks=$$?; \
 	  tail -20 $(BUILD_DIR)/signoff_ci.log; \
