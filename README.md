@@ -72,7 +72,10 @@ threads 318 s, with sign-off's RTL checks beside them. The rehearsal at 8ddbd93 
 938 s, and the one at fb2f30d 32 minutes on a slower machine. The CI run of commit d775d98
 passed in 1,012 s. A rehearsal at 038939b (clean clone, empty HOME) passed in 1,973 s on a
 machine whose flow stages ran about 1.5 times slower, beside the release run's ECO stages
-and an ECO route session of the port round's test.
+and an ECO route session of the port round's test. At 8e0a061, where the early run takes
+CI's 8 threads, a rehearsal on that machine passed in 1,673 s: synthesis, floorplan and
+global placement took 1,485 s beside the RTL checks (which ended after 1,440 s), and the
+early run 169 s (300 s on 4 threads at 7458cbf).
 
 `make signoff` takes the flow to GDS and the hand-off views, runs the project's own checks
 in checks/ (the views read back by KLayout and OpenSTA, scan shift simulation through
@@ -156,7 +159,8 @@ draws the routed layout picture from the final GDS.
   +191.0 ps at SS in the release run (cur_ready).
 - CI takes longer than the 20 minutes aimed at on a slower machine or beside other runs:
   1,973 s at 038939b on a slower machine beside the release run, 1,867 s for the CI run
-  at 5709715 and 1,668 s for a rehearsal at 7458cbf (clean clone, empty HOME) on that
-  machine; the CI run of d775d98 alone took 1,012 s.
+  at 5709715, 1,668 s for a rehearsal at 7458cbf (clean clone, empty HOME) on that
+  machine and 1,673 s for one at 8e0a061; the CI run of d775d98 alone took 1,012 s. The
+  flow to global placement is the longer branch there (24 minutes at 8e0a061).
 - The testbench's known gaps and the mutants that no port can show are listed in
   the verification note (Known gaps).
