@@ -1,9 +1,19 @@
 # SLEW AND CAPACITANCE
 # scan_mode is held by case analysis but drives loads across the die, so its case is lifted for the repair
 # to see its slew.
+# The output ports' drivers are kept out of repair (placement stage), and repair_design stops when it would put
+# a buffer ahead of one (RSZ-3006). They are freed for this repair alone: a buffer ahead of a driver leaves
+# the port net as the views describe it.
+set port_drivers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch] && [string match port_driver_* [$inst getName]]} { lappend port_drivers $inst }
+}
+foreach driver $port_drivers { $driver setDoNotTouch 0 }
 unset_case_analysis [get_ports scan_mode]
 repair_design
 set_case_analysis 0 [get_ports scan_mode]
+foreach driver $port_drivers { $driver setDoNotTouch 1 }
+puts "ECO: [llength $port_drivers] output drivers kept out of repair but for repair_design"
 
 # SETUP AND HOLD REPAIR
 # Repairs run on the extracted parasitics of the routed database. With no margin, a path that the repair left
