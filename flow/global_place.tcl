@@ -11,7 +11,9 @@ global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
 # Flops are cut into chains of equal length along a serpentine through 10 um bands, so each chain stays
-# local. A chain never ends on a synchronizer's first stage, and each chain's end is gated by scan_mode.
+# local. Under the north store row the bands hold only the channels' flops, and with a turn at every band the
+# path jumped 215 to 218 um from the west to the reset synchronizers by their pins in the north-east.
+# A chain never ends on a synchronizer's first stage, and each chain's end is gated by scan_mode.
 proc net_of_port {name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
@@ -24,15 +26,52 @@ proc net_of_port {name} {
   return $net
 }
 
-set flops {}
+set by_band [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   lassign [$inst getLocation] x y
-  set band [expr {int($y / 10000)}]
-  set key [expr {$band % 2 ? -$x : $x}]
-  lappend flops [list $band $key $inst]
+  dict lappend by_band [expr {int($y / 10000)}] [list $x $y $inst]
 }
-set flops [lsort -integer -index 0 [lsort -integer -index 1 $flops]]
+# Each band runs west to east or east to west. The turns are chosen for the least wire between bands in
+# total (dynamic programming over the two ways of each band), which alternates where the bands are full.
+proc hop {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+set rows [lmap band [lsort -integer [dict keys $by_band]] {lsort -integer -index 0 [dict get $by_band $band]}]
+set cost {0 0}
+set choices {}
+set previous {}
+foreach row $rows {
+  set ends [list [lindex $row end] [lindex $row 0]]
+  set starts [list [lindex $row 0] [lindex $row end]]
+  if {[llength $previous] == 0} {
+    set next {0 0}
+    set choice {0 0}
+  } else {
+    set next {}
+    set choice {}
+    foreach start $starts {
+      set stay [expr {[lindex $cost 0] + [hop [lindex $previous 0] $start]}]
+      set turn [expr {[lindex $cost 1] + [hop [lindex $previous 1] $start]}]
+      lappend next [expr {min($stay, $turn)}]
+      lappend choice [expr {$turn < $stay}]
+    }
+  }
+  lappend choices $choice
+  set cost $next
+  set previous $ends
+}
+set way [expr {[lindex $cost 1] < [lindex $cost 0]}]
+set ways {}
+for {set index [expr {[llength $rows] - 1}]} {$index >= 0} {incr index -1} {
+  set ways [linsert $ways 0 $way]
+  set way [lindex $choices $index $way]
+}
+set flops {}
+foreach row $rows way $ways {
+  if {$way} { set row [lreverse $row] }
+  lappend flops {*}$row
+}
 set total [llength $flops]
 set scan_mode_net [net_of_port scan_mode]
 set start 0
@@ -40,8 +79,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set stop [expr {($chain + 1) * $total / $scan_chains - 1}]
   set members [lmap entry [lrange $flops $start $stop] {lindex $entry 2}]
   set start [expr {$stop + 1}]
+  # The nearest flop that is no synchronizer stage is moved to the chain's end: two stages may stand together.
   if {[string match $synchronizer_stage_pattern [[lindex $members end] getName]]} {
-    set members [concat [lrange $members 0 end-2] [lindex $members end] [lindex $members end-1]]
+    set last [llength $members]
+    while {[incr last -1] > 0 && [string match $synchronizer_stage_pattern [[lindex $members $last] getName]]} {}
+    set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
   }
 
   set previous [net_of_port scan_in\[$chain\]]
