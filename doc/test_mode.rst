@@ -160,7 +160,9 @@ Scan
 Synthesis maps every register to a QN-only flip-flop, and the floorplan stage swaps each
 for its SDFH twin under the same instance name, with SE on scan_en. After global
 placement the scan flip-flops are sorted along a serpentine through 10 um bands and cut
-into 16 chains whose lengths differ by at most one. Chain ``k`` runs from scan_in[k] to
+into 16 chains whose lengths differ by at most one. Each band runs west to east or east to
+west as gives the least wire between bands in total, so that the sparse bands under the
+north store row do not send the path across the die. Chain ``k`` runs from scan_in[k] to
 scan_out[k].
 
 * Each stage feeds QN to the next SI, so every stage inverts. A bit shifted into stage
