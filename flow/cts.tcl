@@ -11,7 +11,10 @@ set detached [detach_macro_clocks]
 set segment_pin [detach_segment_clock]
 puts "Clock gate copies: [split_clock_gates]"
 
-# The copies of a split gate share its enable, which now reaches across the array.
+# The copies of a split gate share its enable and test enable, which now reach across the array. The repair
+# needs the placement's wire estimate to see them: without it, it took every net as wireless (EST-0027) and
+# found nothing; with it, it buffers 4 nets on the release 1.1 run's placement.
+estimate_parasitics -placement
 repair_design
 
 set tree_nets [build_clock_trunk clk]

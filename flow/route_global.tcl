@@ -25,9 +25,13 @@ if {$failed} {
 }
 
 # TIMING REPAIR
+# Extraction after the detailed route reads slews up to about a fifth above the global router's estimate:
+# vstore.read_gate's test enable net, 267.8 ps here, read 325.5 ps on the routed wires (limit 320 ps at SS),
+# and the ECO round, which sees no wire on the nets that it adds (EST-0027), split it into a net that
+# read 345 ps in sign-off. The repair here therefore keeps a quarter of the limit in hand.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 25
 detailed_placement
 global_route -end_incremental
 
