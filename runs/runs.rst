@@ -72,4 +72,11 @@ development run        placement     -2.7    -5      +58.5  n/a       n/a  29,41
 development run        clock tree    -2.9    -4      +4.6   n/a       n/a  30,146  335d4cc  Single ECO round, clock trunk and stack rows
 development run        global route  -1.2    -4      +4.7   0         n/a  30,194  335d4cc  Single ECO round, clock trunk and stack rows
 development run        detail route  -7.8    -13     +4.7   n/a       0    30,194  335d4cc  Single ECO round, clock trunk and stack rows
+1.1 run                placement     -2.8    -5      +58.7  n/a       n/a  29,410  272c8b2  Release 1.1 from one clean-checkout run
+1.1 run                clock tree    -1.0    -2      +5.0   n/a       n/a  30,144  272c8b2  Release 1.1 from one clean-checkout run
+1.1 run                global route  -5.1    -38     +2.3   0         n/a  30,199  272c8b2  Release 1.1 from one clean-checkout run
+1.1 run                detail route  n/a     n/a     n/a    n/a       0    30,199  272c8b2  Release 1.1 from one clean-checkout run
+1.1 run                ECO           +5.2    0       +5.0   n/a       0    30,211  272c8b2  Release 1.1 from one clean-checkout run
+1.1 run                finish        +2.3    0       +3.9   n/a       n/a  30,211  272c8b2  Release 1.1 from one clean-checkout run
+1.1 run                sign-off      +2.3    0       +3.9   n/a       0    30,211  272c8b2  Release 1.1 from one clean-checkout run
 =====================  ============  ======  ======  =====  ========  ===  ======  =======  =====================================================
