@@ -105,6 +105,12 @@ SS (vstore.read_data[82] at 608.1 ps against a mean of 572.1 ps) against its 50 
 The ring registers sit on ring_clk in func and mbist, so their figure is the ring clock's
 own tree. checks/port_skew.tcl gives the figures on any database with a clock tree.
 
+The next release's clock tree (Kodiak-IME specification, Clock tree) reads 320.8 to 357.7
+ps at the clk port registers (ref 322.2 to 357.7, cur 327.2 to 353.7, res 320.8 to 340.2)
+and 212.4 to 287.2 ps at the ring registers, with sign-off's skew at 21.4 ps at SS, on the
+final database of its first whole run (run record "Release 1.1 from one clean-checkout
+run"). That run is not signed off, and a chip built on release 1.0 uses the table above.
+
 Port timing
 -----------
 
@@ -222,7 +228,10 @@ rounds, which leaves the chip less than its 1.0% on VDD. With the grid of the fl
 (stack rows on V5 and the code store's stacks in threes, Kodiak-IME specification,
 Resistance and drop) rebuilt on that routed database, sign-off's ir check read 12.2 mV
 (1.74%) on VDD at the code store and 10.0 mV (1.43%) on VSS at vstore bank 0. The bump
-pattern is unchanged. A routed run of this grid has not been made yet. Sign-off put the
+pattern is unchanged. The first whole run of this grid with the new clock tree read
+12.2 mV (1.75%) on VDD at the code store and 14.4 mV (2.05%) on VSS at a clock buffer of
+the trunk's east taps, 11.9 um inside the east edge, which is 0.05% over the block's share
+(run record "Release 1.1 from one clean-checkout run"). Sign-off put the
 block's power at 157.6 mW at TT on the workload, against the estimate of 111 mW below.
 
 Two engines in the SoC
@@ -333,7 +342,7 @@ Open items
 ----------
 
 * The block's share of the 3% drop budget is 2.0% per rail and the chip's 1.0% (design
-  review DR-20). The release run's layout reads 2.78% (VDD) and 2.10% (VSS); the grid of
-  the flow now reads 1.74% and 1.43% on the same routed database, and a whole run of it
-  is still to come.
+  review DR-20). The release run's layout reads 2.78% (VDD) and 2.10% (VSS); the first
+  whole run of the next release's grid and clock tree reads 1.75% and 2.05%, over the
+  share on VSS.
 * Pin order along each edge is fixed only by the final run.

@@ -638,14 +638,16 @@ part                               delay, ps
 =================================  ==========
 clock pin (input transition)       22 to 26
 pin buffer and chain repeater      59 to 66
-trunk, root and four levels       105 to 165
+trunk, root and four levels        105 to 165
 gate tap, delay buffer and ICG     about 90
 leaf tree, two or three levels     55 to 75
 =================================  ==========
 
 The port registers read 338.5 to 368.0 ps, 32 to 62 ps under the target (run record
-"Single ECO round, clock trunk and stack rows"). Routing and extraction change these
-figures, which are judged again on the final database.
+"Single ECO round, clock trunk and stack rows"). On the final database of the first whole
+run of this tree, on extracted wires, they read 320.8 to 357.7 ps at SS, sign-off's skew
+over the 392 clk port registers was 21.4 ps at SS and the clock slew 30.1 ps at TT (run
+record "Release 1.1 from one clean-checkout run").
 
 Power grid
 ----------
@@ -763,13 +765,20 @@ V5 rows over the macros                    16.3 mV, 2.33%  10.8 mV, 1.54%  code 
 as above, code store stacks in threes      12.1 mV, 1.73%  10.0 mV, 1.42%  code store, vstore
                                                                            bank 0
 same grid, sign-off on the routed layout   12.2 mV, 1.74%  10.0 mV, 1.43%  the same
+same grid, new clock tree, sign-off        12.2 mV, 1.75%  14.4 mV, 2.05%  code store, clock
+on its first whole run                                                     buffer by the east
+                                                                           edge
 =========================================  ==============  ==============  ==================
 
-The last row is sign-off's ir check on the routed database of the committed flow with the
+The fifth row is sign-off's ir check on the routed database of the committed flow with the
 grid rebuilt by the new script in place of the old one. Its signal wires were routed
 around the old grid, so that database serves the drop check only, and the routed figures
 of this grid come from its first whole run. The next macros after the worst read 9.9 mV
-(VDD, hstore bank 5 and cur_store bank 1) and 9.7 mV (VSS, vstore banks 2 and 4).
+(VDD, hstore bank 5 and cur_store bank 1) and 9.7 mV (VSS, vstore banks 2 and 4). The last
+row is that run (run record "Release 1.1 from one clean-checkout run"): on VSS the worst
+node moved to a large SLVT buffer of the trunk's east taps, 11.9 um inside the east edge,
+where the nearest fed VSS strap lies 25.9 um from the edge, and the clock network draws
+11.3 mW there against 5.0 mW in release 1.0. That is 0.05% over the block's 2.0% share.
 
 Supply feed points
 ~~~~~~~~~~~~~~~~~~

@@ -26,20 +26,25 @@ gave SIGNOFF PASS (29 passed, record included; not applicable: frozen, antenna, 
 levels, faults) in 6,311 s at -j 8. Its 107 figures equal the release run's, but for the RTL simulation's
 run time. The targets table below gives release 1.0's figures.
 
-The main branch now carries the flow of the next release, which has not yet been run to
-sign-off: one ECO round in place of five, port buffers at placement, a clock trunk built
-by script with the clock pin over the north row's middle channel, and more vias in the
-macros' supply stacks (run record "Single ECO round, clock trunk and stack rows"). At the
-clock tree stage of its development run the clk port registers read 338.5 to 368.0 ps of
-insertion at SS, against 580.1 to 641.5 ps in release 1.0, and the flow's drop analysis at
-placement 1.62% (VDD) and 1.34% (VSS). Its global route had no overflow and setup -1.2 ps,
-and its detailed route 0 markers. On the routed, extracted wires before the ECO round the
-port registers read 319.4 to 347.4 ps at SS, clock slew at TT 33.3 ps at worst, and func
-setup -7.8 ps.
-The core reset run of the testbench now also covers a core reset that abandons MBIST and
-one across a code read (verification note, Ring requests across a core reset).
+The main branch carries the flow of the next release, 1.1: one ECO round in place of five,
+port buffers at placement, a clock trunk built by script with the clock pin over the north
+row's middle channel, more vias in the macros' supply stacks, and scan chains whose bands
+turn for the least wire. One uninterrupted `make signoff SIGNOFF_ARGS=--record` from a
+clean checkout of commit 272c8b2 took 3 h 28 min on this machine (flow 9,644 s, views
+293 s, own checks 544 s, sign-off 2,012 s) and gave SIGNOFF FAIL: 26 checks passed and
+electrical failed on two pins, the test enable of vstore.read_gate and of one of its
+copies at 345.3 and 337.4 ps of slew at SS against 320 ps (run record "Release 1.1 from one
+clean-checkout run", called "1.1 run" below). Every own check passed. Against release 1.0,
+the clk port registers read 320.8 to 357.7 ps of insertion at SS (580.1 to 641.5 ps),
+sign-off's port register skew 21.4 ps (36.0), clock slew 30.1 ps at TT (55.7), drop 1.75%
+on VDD (2.78%) and 2.05% on VSS (2.10%), setup +2.3 ps and hold +3.9 ps. The VSS drop
+misses the block's 2.0% budget by 0.05%. The main branch now also repairs slew at global
+route with a quarter of the limit in hand; that has not run to sign-off yet, so release
+1.1 is not recorded.
+The core reset run of the testbench also covers a core reset that abandons MBIST and one
+across a code read (verification note, Ring requests across a core reset).
 
-![Routed layout, metals M2 to M9](runs/layout_small.png)
+![Floorplan and signal routing of the 1.1 run: macros outlined and named by store (H, V horizontal and vertical stores, C current, R results, code), wires of M2 to M7 over the cell rows, supply grid left out](runs/layout_small.png)
 
 ## Targets
 
@@ -98,12 +103,24 @@ in checks/ (the views read back by KLayout and OpenSTA, scan shift simulation th
 every chain, a four-state Icarus run, chain count, balance and order, SLVT share, outline, the test-mode
 figures, and insertion delay and skew at each link's port registers). It runs every check
 even after one fails, and fails at the end if any did. The sign-off command runs last and
-alone, at -j 8: its rtl check reads the RTL with Yosys's read_slang, which took 17 to 28 GB
-and was killed for memory whenever other checks ran beside it on this 48 GB machine. The
-release run had 32 GB of swap added to the machine by hand (a swap file under /var/cache,
-not part of the repository) so that the check's peak cannot end the run; a machine without
-it may lose the rtl check the same way. The block is one flat level, so no
-flat-timing script across a hierarchy applies.
+alone, at -j 8.
+
+What the run needs of the machine, from the 1.1 run (15 cores, 48 GB, a 32 GB swap file):
+
+- Cores: the stages run on 4 threads and the detailed router and the ECO router on 12
+  (THREADS and ROUTE_THREADS in the Makefile, pinned so that a run repeats), and the
+  sign-off command runs 8 checks at a time. On this machine the whole run took 3 h 28 min.
+- Memory: the detailed router peaked at 38.0 GB and the ECO router at 39.9 GB (their own
+  reports), so nothing heavy may run beside a route; a preview's ECO route beside a
+  sign-off run was killed for memory.
+- Swap: the sign-off command's rtl check reads the RTL with Yosys's read_slang (27.1 GB in
+  the 1.1 run, up to 28 GB before) while its other checks run, one of them at 24.1 GB. In
+  the 1.1 run it took the 48 GB and 28.7 GB of swap at its peak, with scratch sessions of
+  up to 6 GB beside it. A 32 GB swap file under /var/cache, made by hand and not part of
+  the repository, keeps that peak from ending the run; without it the rtl check was
+  killed for memory in earlier runs.
+
+The block is one flat level, so no flat-timing script across a hierarchy applies.
 
 ## Tools
 
@@ -139,7 +156,9 @@ database: hold in shift, hold in mbist, then slew, setup by threshold-voltage sw
 and hold in func, each session on the parasitics of its starting database, extracted by a
 session of its own that saves nothing. The nets whose pins changed are then routed in route
 sessions of their own (flow/eco_route.sh), a new session from a saved database after each
-stop of the router on DRT-1231. A stage is redone only when the content of its inputs
+stop of the router on DRT-1231. Global routing repairs slew with a quarter of the limit
+in hand, since the routed wires read slews up to a fifth above the global router's
+estimate. A stage is redone only when the content of its inputs
 changes. Detailed routing and the ECO router run on 12 threads (ROUTE_THREADS) and the
 other stages on 4 (THREADS). `make pictures` draws the floorplan picture (routing of M2 to
 M7 over the cell rows, macros outlined and named by store, supply grid left out) from the
@@ -147,21 +166,20 @@ final DEF and the full-metal picture from the final GDS.
 
 ## Open items
 
+- Release 1.1 is not signed off. The 1.1 run (272c8b2) failed sign-off's electrical check
+  on two pins of vstore.read_gate's test enable (345.3 and 337.4 ps at SS, limit 320 ps):
+  the global router estimated 267.8 ps on that net, the routed wires read 325.5 ps, and the
+  ECO round's repair, which takes the nets that it adds as wireless (EST-0027), made it
+  345.3 ps. The flow now repairs slew at global route with 25% in hand and after the gate
+  split on the placement's estimate; neither has run to sign-off.
+- Static drop on VSS: 2.05% in the 1.1 run against the block's 2.0% budget, at a clock
+  buffer of the trunk's east taps 11.9 um inside the east edge (VDD 1.75%). Release 1.0
+  reads 2.78% (VDD) and 2.10% (VSS).
+- The ECO router visits the whole die in each iteration however few nets lack wires, and
+  in the 1.1 run it stopped twice on DRT-1231 (three route sessions, 4,439 s for 271 nets).
 - Release 1.0's run is not a single uninterrupted make from one commit: its clone moved
   from d775d98 to 5709715 during detailed routing, and the make stopped once and resumed
-  on the same build folder (run record "Release run from a clean checkout"). It took about
-  13 hours on a slower machine. The flow of the main branch has one ECO round: on this
-  machine the committed flow's stages to the detailed route took 4,880 s, and one ECO
-  round 4,644 s, most of it in the router (run record "Single ECO round, clock trunk and
-  stack rows"). A whole make signoff of the main branch has not run yet.
-- The main branch's clock tree, port buffers and supply stacks have run to the detailed
-  route only (0 markers). The ECO round, the views, the drop on its own routed layout and
-  sign-off are not yet known. In release 1.0, insertion at the port registers is 580.1 to
-  641.5 ps at SS and the own port_skew check reads 68.2 ps of spread over the 110 res
-  registers (sign-off's skew passes at 36.0 ps).
-- The ECO router visits the whole die in each iteration however few nets lack wires, and
-  moves neighbours of the nets that it routes (14,408 of 91,788 nets changed capacitance in
-  one round). A stop on DRT-1231 costs a whole route session.
+  on the same build folder (run record "Release run from a clean checkout").
 - In sign-off's drop analysis, V8 cuts 0.55 um off an M9 strap's centre line split the
   strap's nodes in two (a 10.2 ohm link over 46 um in place of 0.25 ohm). The grid keeps
   its cuts within 0.4 um of the centre line.
