@@ -151,14 +151,19 @@ buffers 4 nets. Neither change has run to sign-off yet.
 The drop miss
 -------------
 
-Section 2's target of 2.0% per rail holds on VDD (1.75%) and misses on VSS by 0.05%
-(2.05%). The worst VSS point moved from vstore bank 0 on the west edge (1.43% on the
+The block's 2.0% share of the drop per rail holds on VDD (1.75%) and misses on VSS by
+0.05% (2.05%). The worst VSS point moved from vstore bank 0 on the west edge (1.43% on the
 baseline's routed layout with this grid) to a clock buffer of the trunk's east taps near
 the east edge, 11.9 um inside it, where the nearest fed VSS strap lies 25.9 um from the
-edge. The new tree puts large SLVT buffers there, and sign-off puts the clock network at
-11.3 mW, against the 5.0 mW of release 1.0's layout (specification, Resistance and drop). The flow's own analysis runs at placement, before the tree,
-and read 1.34% on VSS. Not yet tried: a VSS feed nearer the east edge or wider straps there,
-and the drop analysis again after the clock tree stage.
+edge. The buffer stands in the strip of rows between the results store's east macro and
+the east edge (its row segment starts at x = 285.2 um), and sign-off's VSS map has no
+other 25 um tile over 12 mV: the next worst points are the cells beside it in that row
+(13.5 to 14.3 mV) and the trunk's buffer below it at (285.7, 82.6) um (13.5 mV). The new
+tree puts large SLVT buffers there, and sign-off puts the clock network at 11.3 mW,
+against the 5.0 mW of release 1.0's layout (specification, Resistance and drop). The
+flow's own analysis runs at placement, before the tree, and read 1.34% on VSS. Not yet
+tried: keeping the tree's buffers out of that strip, a VSS feed nearer the east edge or
+wider straps there, and the flow's drop analysis again after the clock tree stage.
 
 Release 1.0 and 1.1
 -------------------
