@@ -146,7 +146,11 @@ on the global route found 58 nets with pins over 256 ps on the estimate, which e
 can carry over the limit. The flow now repairs at global route with 25% of the slew limit in
 hand (repair_design -slew_margin 25), and the clock tree stage's repair after the gate split
 reads the placement's wire estimate, without which it found nothing (EST-0027); with it, it
-buffers 4 nets. Neither change has run to sign-off yet.
+buffers 4 nets. A development run from this run's placed database with both changes
+(build folder of its own) gave at global route: 89 slew violations found with the margin,
+150 buffers in 76 nets and 16 cells resized, setup -3.8 ps (TNS -21.3) and hold +4.5 ps,
+against -5.1 ps (TNS -37.6) and +2.3 ps in the run, for 23.5 um2 more area. Neither change
+has run to sign-off yet.
 
 The drop miss
 -------------
