@@ -96,7 +96,9 @@ global placement took 1,485 s beside the RTL checks (which ended after 1,440 s),
 early run 169 s (300 s on 4 threads at 7458cbf). At 0356feb, with the port buffers, the
 clock pin over the channel and the stack rows, a rehearsal (clean clone, empty HOME) passed
 in 1,119 s on the faster machine: synthesis 398 s, floorplan 160 s and global placement
-453 s beside the RTL checks, whose mutants took 1,102 s.
+453 s beside the RTL checks, whose mutants took 1,102 s. Rehearsals (clean clone, empty
+HOME, at low priority beside other runs) passed in 749 s at 272c8b2 and in 687 s at
+8479f69.
 
 `make signoff` takes the flow to GDS and the hand-off views, runs the project's own checks
 in checks/ (the views read back by KLayout and OpenSTA, scan shift simulation through
