@@ -149,8 +149,12 @@ reads the placement's wire estimate, without which it found nothing (EST-0027); 
 buffers 4 nets. A development run from this run's placed database with both changes
 (build folder of its own) gave at global route: 89 slew violations found with the margin,
 150 buffers in 76 nets and 16 cells resized, setup -3.8 ps (TNS -21.3) and hold +4.5 ps,
-against -5.1 ps (TNS -37.6) and +2.3 ps in the run, for 23.5 um2 more area. Neither change
-has run to sign-off yet.
+against -5.1 ps (TNS -37.6) and +2.3 ps in the run, for 23.5 um2 more area. Its detailed
+route (2,229 s, 0 markers) read 70.8 to 225.3 ps at the six test-enable pins on the
+extracted wires (122.3 to 325.5 ps in the run). The 23 pins still over 320 ps there all lie
+on scan_mode's net and the scan outputs behind its gates, which func holds by case
+analysis, so only the ECO round repairs them, with its case lifted; in the run, sign-off
+found none of them over after the ECO round. Neither change has run to sign-off yet.
 
 The drop miss
 -------------
@@ -239,7 +243,8 @@ Open
 ----
 
 * electrical: the slew miss above; the fixes at the clock tree stage and global route
-  have not been through a whole run.
+  have not been through a whole run. scan_mode's net is still repaired only by the ECO
+  round's blind estimate.
 * ir on VSS: 2.05% against the 2.0% target.
 * The ECO route stopped twice on DRT-1231 and took 4,439 s of the run's 12,509 s.
 * Release 1.1 is not recorded: a new uninterrupted make signoff from a clean checkout, then
