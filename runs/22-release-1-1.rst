@@ -154,7 +154,12 @@ route (2,229 s, 0 markers) read 70.8 to 225.3 ps at the six test-enable pins on 
 extracted wires (122.3 to 325.5 ps in the run). The 23 pins still over 320 ps there all lie
 on scan_mode's net and the scan outputs behind its gates, which func holds by case
 analysis, so only the ECO round repairs them, with its case lifted; in the run, sign-off
-found none of them over after the ECO round. Neither change has run to sign-off yet.
+found none of them over after the ECO round. Its ECO round's func session started at
+-65.0 ps (the shift session's hold buffers on func paths again) and closed at +5.0 ps by
+31 threshold-voltage swaps, with 21 nets to route. Its route sessions stopped on DRT-1231
+three times, on SE and SI pins of scan flip-flops (compare.part_cost_carry[13]/SE in this
+run and in the 1.1 run both), so the fourth and last session allowed was still routing
+when this record was written. Neither change has run to sign-off yet.
 
 The drop miss
 -------------
@@ -246,7 +251,9 @@ Open
   have not been through a whole run. scan_mode's net is still repaired only by the ECO
   round's blind estimate.
 * ir on VSS: 2.05% against the 2.0% target.
-* The ECO route stopped twice on DRT-1231 and took 4,439 s of the run's 12,509 s.
+* The ECO route stopped twice on DRT-1231 and took 4,439 s of the run's 12,509 s; the
+  development run's stopped three times. The stops fall on scan flip-flops' SE and SI pins,
+  one of them the same pin in both runs, and a fourth stop fails the stage.
 * Release 1.1 is not recorded: a new uninterrupted make signoff from a clean checkout, then
   --release, follow once the two misses are fixed.
 
