@@ -178,7 +178,9 @@ final DEF and the full-metal picture from the final GDS.
   buffer of the trunk's east taps 11.9 um inside the east edge (VDD 1.75%). Release 1.0
   reads 2.78% (VDD) and 2.10% (VSS).
 - The ECO router visits the whole die in each iteration however few nets lack wires, and
-  in the 1.1 run it stopped twice on DRT-1231 (three route sessions, 4,439 s for 271 nets).
+  in the 1.1 run it stopped twice on DRT-1231 (three route sessions, 4,439 s for 271 nets);
+  a development run from the same placement stopped three times, on scan pins, one of
+  them the same in both. The stage allows four sessions.
 - Release 1.0's run is not a single uninterrupted make from one commit: its clone moved
   from d775d98 to 5709715 during detailed routing, and the make stopped once and resumed
   on the same build folder (run record "Release run from a clean checkout").
