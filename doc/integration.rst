@@ -59,14 +59,19 @@ ring overrun flag     ring segment       clk              ``cfg.overrun_sync_sta
 core acknowledge      clk                ring segment     ``ring.acknowledge_sync_stage``
 ====================  =================  ===============  ==========================================
 
-Both resets are active low and may be asserted and released at any time. Every flip-flop
-resets synchronously, so a reset acts two to three edges of its own clock after the pin
-falls and ends two to three edges after it rises. Each reset must therefore stay low for
-at least three rising edges of its clock, with that clock running.
+Both resets are active low and may be asserted and released at any time after power-up.
+At power-up rst_n must stay low until ring_rst_n has been low for four rising edges of
+ring_clk, since until the ring reset acts the ring segment may hold a request with unknown
+address and data. Every flip-flop resets synchronously, so a reset acts two to three edges
+of its own clock after the pin falls and ends two to three edges after it rises. Each reset
+must therefore stay low for at least three rising edges of its clock, with that clock
+running. ring_clk may stop at any time outside a ring reset: a request already made is
+performed, and its handshake completes and its pending bit clears once the clock runs
+again.
 
 A reset of one domain alone does the following.
 
-* Core reset (rst_n). The CTU in progress and any results burst are abandoned, the
+* Core reset (rst_n). The CTU in progress and any results not yet sent are abandoned, the
   written masks and the start table are cleared, and hold is set. The code store keeps its
   content. During the reset ref_ready, cur_ready and res_valid are low and no ring request
   is performed. A ring request is performed exactly once: not again if the core performed
@@ -135,8 +140,9 @@ scan_in                       clk        500 ps                  func,    10 fF
 every port but scan_mode      clk        4 ns                    shift    as above
 rst_n                         none       1 ns pin to first       func,    10 fF
                                          stage, no hold check    mbist
-ring_rst_n                    none       5 ns pin to first       func,    10 fF
-                                         stage, no hold check    mbist
+ring_rst_n                    none       4 ns outside, 1 ns      func,    10 fF
+                                         pin to first stage, no  mbist
+                                         hold check
 ============================  =========  ======================  =======  =====================
 
 Every input is driven by BUFx4_ASAP7_75t_R. Setup uncertainty is 30 ps and hold

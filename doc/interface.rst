@@ -62,10 +62,13 @@ cycle at most.
 First beats
 ~~~~~~~~~~~
 
-Between CTUs, a beat without its first marker is dropped (taken and discarded, at most
-one every other cycle). A first beat waits until a first beat is also waiting on the other
-link, and the two are taken in the same cycle, which starts the CTU. Inside a CTU the
-engine counts beats, so a first marker on a later beat is ignored.
+After a CTU's 1,280 and 256 beats both readys stay low until its program ends; the engine
+is between CTUs from then until the next take. Between CTUs, a beat without its first
+marker is dropped (taken and discarded, at most one every other cycle). A first beat waits
+until a first beat is also waiting on the other link, and the two are taken in the same
+cycle, which starts the CTU. Inside a CTU the engine counts beats and ignores first
+markers, but a sender marks only the first beat of a CTU, since after a core reset the
+engine takes any marked beat as a first beat.
 
 Results link
 ~~~~~~~~~~~~
@@ -125,9 +128,10 @@ At a rising edge with ring_update high and ring_shift low the frame becomes a re
 and the segment's pending bit is set. The request crosses to clk, is performed, and the
 acknowledge returns. For a read, the data field is then loaded with the register's value.
 The pending bit clears within eight ring_clk cycles of the update while the core runs, so
-software waits eight ring_clk cycles before the next update or before shifting out a read
-result. An update that arrives while a request is pending is ignored and sets the overrun
-flag. ring_shift and ring_update high together do nothing.
+the next update, or the first shift of a read result, may come at the eighth rising edge of
+ring_clk after the update. An update that arrives while a request is pending is ignored and
+sets the overrun flag. With ring_shift and ring_update high together the frame shifts and
+no request is made.
 
 Every request is performed exactly once, in a clk cycle outside core reset. The core
 reset blocks the perform and leaves the acknowledge alone, so across a core reset:
@@ -161,7 +165,8 @@ Other addresses read 0 and ignore writes. Read-only registers ignore writes.
 ==========  ===================  ===========================================================
 STATUS bit  name                 meaning
 ==========  ===================  ===========================================================
-0           idle                 held, no CTU, merge or results burst in progress
+0           idle                 held, no CTU, merge, results burst or MBIST run in
+                                 progress
 1           hold                 the hold bit
 2           mbist_busy           MBIST runs
 3           mbist_done           MBIST has run since the last core reset
@@ -205,7 +210,8 @@ bits      field         meaning
 30:25     width         half-width in grid steps
 36:31     start_y       fixed start y, two's complement
 43:37     start_x       fixed start x, two's complement
-35:31     start_block   earlier start: block number 0 to 20 (overlaps start_y)
+35:31     start_block   earlier start: block number 0 to 20 (overlaps start_y);
+                        bits 43:36 unused
 44        start_kind    0 fixed, 1 earlier block
 45        last          last step
 ========  ============  =================================================
@@ -226,7 +232,8 @@ CTU first beats waiting in the cycle hold is    hold is sampled one cycle before
 set                                             CTU already taken runs to completion
 write clearing hold with code_loaded 0          refused, hold_refused set, hold stays 1
 mbist_start while not idle                      refused, mbist_refused set
-mbist_start and hold 0 in one write             refused (the engine is not idle after the write)
+mbist_start and hold 0 in one write             the start is refused and mbist_refused set, also
+                                                when the hold clear is refused
 register write other than CODE while running    accepted (CONTROL, ERROR_CLEAR); read-only ones
                                                 ignore it
 ring request pending at core reset              performed exactly once: not again if the core
@@ -242,7 +249,7 @@ merge still running when a step ends            the last point repeats until the
 results half still being sent when the next     the next CTU waits; both readys stay low
 CTU needs it
 res_ready low                                   res_valid and res_data held; the search goes on
-core reset during a results burst               burst abandoned, res_valid low; the next burst
-                                                starts with res_first
+core reset with results not yet sent            any results not yet sent abandoned, res_valid
+                                                low; the next burst starts with res_first
 beats after a core reset                        both links dropped until both first beats wait
 ==============================================  ================================================

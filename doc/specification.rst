@@ -175,7 +175,7 @@ slopes          12    one 3-bit slope per corner: upper left, upper right, lower
 height          5     half-height H in grid steps
 width           6     half-width W in grid steps
 start           13    fixed: x (7 bits) and y (6 bits), two's complement; earlier: block
-                      number (5 bits) in the low bits
+                      number (5 bits) in the low bits, the other eight bits unused
 start kind      1     0 fixed vector, 1 best 16x16-partition vector of an earlier block
 last            1     last step of the program
 ==============  ====  =============================================================
@@ -267,8 +267,11 @@ tells whether the block has a result yet. The first step on a block writes its n
 without reading. A later step reads each word and keeps, partition by partition, the
 stored result unless the new cost is strictly lower. The merge takes at most 24 cycles.
 When a step would end while the previous merge still runs, the sequencer repeats the
-step's last point until the merge is done, which cannot change a result because a
-repeated point never has a lower cost.
+step's last point until it sees the merge done, 25 cycles after the previous step's last
+point, which cannot change a result because a repeated point never has a lower cost. The
+walk runs five cycles ahead of the absolute-difference stage (six at 8 SAD rows), so the
+step's last point then reaches that stage 30 cycles (31 at 8 SAD rows, counted between the
+last cycles of the two points) after the previous step's last point.
 
 Output
 ~~~~~~
@@ -319,6 +322,9 @@ that the requirements set. When the start is fixed or comes from a block that an
 step searched, the fill starts right after the last point and the step starts 12 cycles
 after the previous step's last point. The current block of the next step is loaded into
 the shadow array during the previous step (12 cycles) and swapped in with the first point.
+At 16 SAD rows, when the first step is a single point, a second step that does not start
+from the first step's block starts 13 cycles after it, since the shadow load begins at
+that point.
 
 Step-start latency at 8 SAD rows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -354,8 +360,11 @@ cycle        work
 
 The head is thus 1,296 + 2 + 12 = 1,310 cycles between the take and the first point.
 Each point then takes 16 / SAD_ROWS cycles, a dependent step start adds 15 cycles and
-any other step start 11. The tail is counted from the last cycle of the last point in the
-absolute-difference stage (cycle 0 below).
+any other step start 11 (12 after a one-point first step at 16 SAD rows, see Step start
+latency). A step whose start and points take fewer than 30 cycles (31 at 8 SAD rows)
+takes that many, since its last point waits for the previous merge (Results merge). The
+tail is counted from the last cycle of the last point in the absolute-difference stage
+(cycle 0 below).
 
 =======  ======================================================================
 cycle    work
@@ -389,13 +398,19 @@ slot doubles to 12,288 cycles, and 10,178 cycles leave 2,110. The testbench meas
 figure (FIGURE ctu_cycles) and checks the exact length from this account, and sign-off
 holds ctu_cycles x SAD_ROWS / 16 to 6,144.
 
+The next CTU can be taken 6 cycles after the program's last point, 22 cycles before this
+CTU's res_first, so at full rate the standard program takes a CTU every 5,848 cycles at 16
+SAD rows and 10,156 at 8.
+
 Results latency
 ~~~~~~~~~~~~~~~
 
 The results of CTU ``n`` leave during CTU n+1, in 347 beats, so they leave within the
-slot after the one in which CTU n's pixels arrived. When the output link is stalled long
-enough that CTU n-1's results still occupy the half that CTU n+1 needs, CTU n+1 does not
-start (neither link is ready) until that half is sent.
+slot after the one in which CTU n's pixels arrived. With the output always ready the 347
+beats take 437 cycles, so the last beat leaves 436 cycles after res_first: 6,306 cycles
+after the take at 16 SAD rows and 10,614 at 8 for the standard program. When the output
+link is stalled long enough that CTU n-1's results still occupy the half that CTU n+1
+needs, CTU n+1 does not start (neither link is ready) until that half is sent.
 
 Sizing parameter
 ----------------
@@ -472,7 +487,7 @@ the pin falls and released two to three edges after it rises.
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-A core reset abandons the CTU in progress, any results burst in progress and any MBIST
+A core reset abandons the CTU in progress, any results not yet sent and any MBIST
 run, clears the written masks and the start table, and sets the hold bit. The code store
 keeps its content. While the core is in reset, ref_ready, cur_ready and res_valid are low
 and no ring request is performed. Note that the reset also sets code_loaded, so after a
@@ -509,7 +524,7 @@ Modes
 mode     clock periods               case analysis
 =======  ==========================  ======================================================
 func     clk 1 ns, ring_clk 10 ns    scan_mode 0, scan_en 0, BIST select 0
-shift    clk 10 ns                   scan_mode 1, scan_en 1
+shift    clk 10 ns                   scan_mode 1, scan_en free
 mbist    clk 1 ns, ring_clk 10 ns    scan_mode 0, scan_en 0, BIST select 1
 =======  ==========================  ======================================================
 
@@ -519,7 +534,7 @@ Control
 Software changes the program and the registers only while the engine is held. Setting
 hold makes the engine finish its current CTU and its results burst, then keep ref_ready
 and cur_ready low. The idle status bit is set once the engine is held, no CTU runs, no
-merge runs and no results wait to be sent. Code writes and MBIST starts that arrive
+merge runs, no results wait to be sent and no MBIST runs. Code writes and MBIST starts that arrive
 while the engine is not idle are refused and flagged in sticky error bits. The hold bit
 itself can always be set. Clearing hold resumes with the next CTU whose two first beats
 are waiting.

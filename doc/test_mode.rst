@@ -12,7 +12,7 @@ Kodiak-IME interface (Register ring) and the modes in the Kodiak-IME specificati
 ================  =======  ================================================================
 figure            value    source
 ================  =======  ================================================================
-scan chains       16       flow/kodiak_ime/setup.tcl (scan_chains), stitched in flow/place.tcl
+scan chains       16       flow/kodiak_ime/setup.tcl (scan_chains), stitched in flow/global_place.tcl
 longest chain     873      final database, release run, checks/chains.tcl (872 to 873)
 MBIST cycles      5150     testbench run test=mbist, FIGURE mbist_cycles
 ring frame bits   56       rtl/ime_ring.sv (frame)
@@ -41,7 +41,8 @@ A tester or an SoC driver writes a register in three steps:
    rising edges of ring_clk.
 2. Hold ring_update high and ring_shift low for one rising edge. The frame becomes a
    request and the segment's pending bit is set.
-3. Wait eight ring_clk cycles before the next update.
+3. Wait: the next update, or the first shift of a read result, may come at the eighth
+   rising edge of ring_clk after the update.
 
 A read uses the same three steps with the write bit and the data at 0, and then shifts the
 frame out over another 56 edges. ring_so shows bit 0 before the first edge. Bits 47:0 then
@@ -54,8 +55,8 @@ testbench. The ring ports have 4 ns each way against ring_clk.
 The eight-cycle wait holds while the core runs. While the core is in reset, a request stays
 pending and is performed after the reset ends. An update that arrives while a request is
 pending is ignored and sets ring_overrun (STATUS bit 11), so a driver that may have been
-too fast reads STATUS before it trusts a sequence of writes. ring_shift and ring_update
-high together do nothing.
+too fast reads STATUS before it trusts a sequence of writes. With ring_shift and
+ring_update high together the frame shifts and no request is made.
 
 Segments can be chained ring_so to ring_si, for example the two engines of an encoder.
 The driver then shifts one frame per segment, the frame of the segment farthest from it
@@ -130,7 +131,7 @@ step  request                 value     check
 
 Note that the poll in step 4 must wait for mbist_busy to fall, because mbist_done stays
 set from any earlier run since the last core reset. A start is refused, and mbist_refused
-set, when the engine is not idle or when the same write clears hold. After a run the
+set, when the engine is not idle or when the same write has hold 0. After a run the
 stores hold March data. The window, current and results stores are rewritten by the next
 CTU, but the code store is not, so a write that clears hold is refused (hold_refused,
 STATUS bit 10) until a code word has been written. Flags 8 to 10 are cleared by writing
