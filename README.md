@@ -56,7 +56,7 @@ Figures come from the sign-off command unless the row says otherwise.
 | core clock | 1.0 GHz at SS, 0.63 V, 100 C, hold at FF | extracted, 5% OCV, one corner a session: setup +5.0 ps at SS (func and mbist), hold +3.2 ps at FF and +3.0 ps in shift at SS | sign-off slack, release run, 5709715 |
 | standard cells | about 50,000 (ceiling 100,000) | 78,221 in the synthesized netlist (sign-off synth_cells), 8 SAD rows (planned size by unit in the specification); 90,886 in the final database | sign-off size and checks/slvt_share.tcl, release run, 5709715 |
 | SRAM macros | 23 | 23 | sign-off macros, release run, 5709715 |
-| CTU slot at 16 SAD rows | at most 6,144 cycles | 10,178 at 8 SAD rows against 12,288 (5,089 scaled to 16 rows); 5,870 at 16 SAD rows by the specification's account (CTU cycles); no 16-row build was run | bench test=workload, release run, 5709715 |
+| CTU slot at 16 SAD rows | at most 6,144 cycles | 10,178 at 8 SAD rows against 12,288 (5,089 scaled to 16 rows); 5,870 at 16 SAD rows by the specification's account (CTU cycles), not measured in the release run | bench test=workload, release run, 5709715 |
 | step start after a dependent step | at most 16 cycles | 16, asserted in ime_seq | bench test=latency, release run, 5709715 |
 | MBIST | under 20,000 cycles, pass or fail per macro | 5,150; each of the 23 macros faulted alone sets its own bit only | bench test=mbist and checks/test_figures.py, release run, 5709715 |
 | scan chains | at most 16, balanced within 5% | 16 chains of 872 to 873 flip-flops (spread 0.11%), none ending on a synchronizer's first stage; shift simulation passes through all 16 | checks/chains.tcl and checks/scan_shift.py, release run, 5709715 |
